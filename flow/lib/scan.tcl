@@ -93,20 +93,31 @@ proc stitch_scan_chains {in_port out_port chains band} {
   }
 }
 
-# Remove a tie cell whose net has no load left
+# Remove the tie cell, and any buffer after it, that drove a net which has
+# lost its last load. A dead net that kept the port's name would short the
+# port in the written netlist.
 proc remove_undriven_tie {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
-  set loads 0
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    } else {
-      incr loads
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
     }
-  }
-  if {$loads == 0 && $driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+    if {$loads > 0 || $driver eq ""} return
+    set master_name [[$driver getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      set next "NULL"
+    } elseif {[string match BUF* $master_name]} {
+      set next [[$driver findITerm A] getNet]
+    } else {
+      return
+    }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    set net $next
   }
 }
