@@ -38,12 +38,36 @@ $(SLICE_BUILD)/4_global_place.odb: $(SLICE_BUILD)/3_pdn.odb $(SLICE_DIR)/global_
 $(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_global_place.odb $(SLICE_DIR)/place.tcl $(SLICE_SDC) $(FLOW_LIB) $(SLICE_SETUP)
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/place.tcl,5_place)
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check
+$(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/5_place.odb $(SLICE_DIR)/cts.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl $(SLICE_SETUP)
+	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/cts.tcl,6_cts)
+
+$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_cts.odb $(SLICE_DIR)/route.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl
+	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/route.tcl,7_route)
+
+$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/7_route.odb $(SLICE_DIR)/final.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl
+	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/final.tcl,8_final)
+
+# Cell and macro abstracts, and the cell layouts, of every threshold voltage
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x21.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/8_final.gds: $(SLICE_BUILD)/8_final.odb flow/lib/stream.sh
+	flow/lib/stream.sh rob_slice $(SLICE_BUILD)/8_final.def $@ "$(CELL_LEFS) $(MACRO_LEFS)" "$(CELL_GDS)" \
+	  > $(SLICE_BUILD)/8_final.stream.log 2>&1 || { tail -20 $(SLICE_BUILD)/8_final.stream.log; exit 1; }
+	@grep -h '^stream:\|ERROR' $(SLICE_BUILD)/8_final.stream.log
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-cts slice-route slice-final slice-gds
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/3_pdn.odb
 slice-global-place: $(SLICE_BUILD)/4_global_place.odb
 slice-place: $(SLICE_BUILD)/5_place.odb
+slice-cts: $(SLICE_BUILD)/6_cts.odb
+slice-route: $(SLICE_BUILD)/7_route.odb
+slice-final: $(SLICE_BUILD)/8_final.odb
+slice-gds: $(SLICE_BUILD)/8_final.gds
 
 # Hold the placed slice to its floorplan and scan targets
 slice-check: $(SLICE_BUILD)/5_place.odb

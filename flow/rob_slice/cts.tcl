@@ -1,0 +1,37 @@
+# rob_slice clock tree
+
+source flow/rob_slice/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/clock.tcl
+load_stage 5_place flow/rob_slice/func.sdc
+
+# Take the SRAM clock pins off the net while the register tree is built
+set sram_clocks [detach_macro_clocks $macros clk]
+
+# Build the tree from LVT buffers, with leaf clusters small enough that the
+# clock pins see under 60 ps of slew at the typical corner
+set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $spare_tag}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -dont_use_dummy_load
+hang_macro_clocks $sram_clocks BUFx4_ASAP7_75t_$spare_tag
+connect_supplies
+
+# Time with the built tree. The SDC is read again so that the port budgets
+# count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc flow/rob_slice/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree clk
+
+# Repair setup with scan_en free, then hold in each mode
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 20
+repair_hold_by_mode scan_en 8 2
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+report_stage 6_cts
+save_stage 6_cts
