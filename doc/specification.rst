@@ -381,22 +381,38 @@ Clocks
 side of the register port. ``clk_cfg`` (10 ns) is asynchronous to ``clk`` and
 stays in the band. In ``shift`` both clocks run at 10 ns.
 
-``clk`` enters at the middle of the east edge and runs on M7 to a root
-buffer at the centre of the band. The root drives a north and a south trunk
-on M7, with a buffer in each channel (about every 128 um). Each slice's clock
-pin sits at the middle of its centre-facing edge and is fed by a tap from the
-trunk. The legs to slices 0 and 7 are the longest, about 400 um, and the
-inner taps are padded to match them. SRAM clock pins hang on the register
-tree of their slice. The band's own registers, the reset copies and the spare
-flops of the top are balanced to the slices' internal latency.
+``clk`` enters at the middle of the east edge and runs to a root buffer at
+the centre of the band. The root drives a north and a south trunk on M7,
+with one buffer in each channel that the trunk passes. Each slice's clock
+pin sits at the middle of its centre-facing edge and is driven by a tap
+buffer just outside that edge, fed from the trunk buffer of the channel or
+band that the pin faces. The root, trunk and tap buffers are SLVT
+(BUFx16f and BUFx12f), which keeps the slice pins early enough for the
+insertion cap. They are a few dozen cells against the SLVT limit.
 
-Padding with buffers alone matches the legs at one corner only. Slice 7's
-leg is about 208 ps at SS and 143 ps at FF, and 67 ps of it is wire delay,
-which changes little between corners. An inner tap padded with buffers to
-208 ps at SS would arrive 31 ps early at FF. The inner taps are therefore
-padded partly with wire, in about the proportion of the outer legs, so that
-the eight slice pins arrive within 50 ps of each other at both SS and FF
-(R10).
+The legs to slices 0 and 7 are the longest, about 400 um. Each inner tap is
+padded, one stage at a time, until its pin is within half a stage of the
+latest pin at SS. A pad stage is a BUFx4 that sits 30 um west or east of the
+centre line, alternately, so that it drives about 60 um of wire. Padding
+with buffers alone matches the legs at one corner only, because the trunk's
+wire delay changes little between corners. The wire in each pad stage
+keeps the eight slice pins within 50 ps of each other at FF as well (R10).
+
+Inside a slice the tree builder builds the register tree from LVT buffers,
+with leaf clusters of at most 10 sinks within 20 um. The SRAM clock pins are
+taken off the clock net while the tree is built, because the builder would
+otherwise give them a macro tree of their own, clocked well ahead of the
+registers. Each SRAM clock pin then gets a BUFx4 beside the pin, driven from
+the net that feeds the nearest leaf buffer of the register tree, so that the
+SRAMs see as many buffer levels as the registers.
+
+The band's registers hang on a tree of their own below a band root buffer,
+which the root feeds through pad stages that alternate across the band.
+Stages are added until the mean latency of the band's registers meets the
+mean slice pin arrival plus the slice's own mean register latency. The
+slice's timing view of each corner records that latency, so the top is
+balanced to the routed slice. ``clk_cfg`` gets a tree of its own in the
+band.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/bluegill_rob/1_synth.v"
-odb = "build/bluegill_rob/6_final.odb"
-gds = "build/bluegill_rob/6_final.gds"
+odb = "build/bluegill_rob/8_final.odb"
+gds = "build/bluegill_rob/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,10 +15,18 @@ name = "shift"
 sdc = ["flow/bluegill_rob/shift.sdc"]
 
 # Scan chain ends sit at the west of the band, budgeted like the return tag
+# in shift; in functional operation they are held or not observed
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.590]
 output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # Shift mode keeps the functional port delays, far inside its 10 ns period
 [[timing.port]]
@@ -31,7 +39,7 @@ output_ns = [0.0, 0.470]
 [[macro]]
 name = "rob_slice"
 lef = "build/rob_slice_views/rob_slice.lef"
-gds = "build/rob_slice/6_final.gds"
+gds = "build/rob_slice/8_final.gds"
 lib = { slow = "build/rob_slice_views/rob_slice_SS.lib", typical = "build/rob_slice_views/rob_slice_TT.lib", fast = "build/rob_slice_views/rob_slice_FF.lib" }
 
 [[macro]]

@@ -3,8 +3,8 @@ design = "designs/rob_slice.json"
 
 [files]
 synth = "build/rob_slice/1_synth.v"
-odb = "build/rob_slice/6_final.odb"
-gds = "build/rob_slice/6_final.gds"
+odb = "build/rob_slice/8_final.odb"
+gds = "build/rob_slice/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -38,6 +38,16 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Record the slice's mean register latency at this corner, to which the
+# top balances its own registers
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built [expr {$clock_buffers > 0}]
+set latency [mean_clock_arrival clk]
+set file [open $build_dir/${design}_$corner.latency w]
+puts $file [format %.1f $latency]
+close $file
+puts [format "flow: mean register latency %.1f ps at %s" $latency $corner]
+
 # Write the timing model of this corner
 set lib_file $build_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file

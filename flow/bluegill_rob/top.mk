@@ -3,11 +3,18 @@
 VIEW_BUILD := build/rob_slice_views
 VIEW_CORNERS := SS TT FF
 
-# Slice views come from its placed database until the routed one exists
-SLICE_VIEW_STAGE ?= $(if $(wildcard $(SLICE_BUILD)/5_place.odb),5_place,4_global_place)
+# The top is floorplanned and placed with views of the slice once it has its
+# clock tree, so that it can start while the slice routes. Its clock tree,
+# repair and routing use the views of the routed slice.
+SLICE_VIEW_STAGE ?= 8_final
 SLICE_VIEW_DB := $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
 SLICE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/rob_slice_$(corner).lib)
 SLICE_LEF := $(VIEW_BUILD)/rob_slice.lef
+PLACE_VIEW_BUILD := build/rob_slice_place_views
+PLACE_VIEW_DB := $(SLICE_BUILD)/6_cts.odb
+PLACE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PLACE_VIEW_BUILD)/rob_slice_$(corner).lib)
+PLACE_LEF := $(PLACE_VIEW_BUILD)/rob_slice.lef
+PLACE_VIEWS := SLICE_VIEW_DIR=$(PLACE_VIEW_BUILD)
 
 TOP_FLOW_LIB := $(FLOW_LIB) flow/lib/hier.tcl
 TOP_SDC := $(TOP_DIR)/func.sdc
@@ -24,21 +31,50 @@ $(VIEW_BUILD)/rob_slice_%.lib: $(SLICE_VIEW_DB) $(TOP_DIR)/abstract.tcl $(TOP_DI
 $(SLICE_LEF): $(VIEW_BUILD)/rob_slice_SS.lib
 	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
 
+$(PLACE_VIEW_BUILD)/rob_slice_%.lib: $(PLACE_VIEW_DB) $(TOP_DIR)/abstract.tcl $(TOP_DIR)/slice_views.sdc $(FLOW_LIB) $(SLICE_SETUP)
+	@mkdir -p $(PLACE_VIEW_BUILD)
+	env BUILD_DIR=$(PLACE_VIEW_BUILD) NUM_CORES=$(NUM_CORES) VIEW_SOURCE=$(PLACE_VIEW_DB) VIEW_CORNER=$* \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(TOP_DIR)/abstract.tcl > $(PLACE_VIEW_BUILD)/abstract_$*.log 2>&1 \
+	  || { grep -h 'Error\|ERROR' $(PLACE_VIEW_BUILD)/abstract_$*.log; exit 1; }
+	@grep -h '^flow:' $(PLACE_VIEW_BUILD)/abstract_$*.log || true
+
+$(PLACE_LEF): $(PLACE_VIEW_BUILD)/rob_slice_SS.lib
+	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
+
 # Top stages
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/floorplan.tcl $(TOP_FLOW_LIB) $(TOP_SETUP)
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/floorplan.tcl,2_floorplan)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(PLACE_LEF) $(PLACE_LIBS) $(TOP_DIR)/floorplan.tcl $(TOP_FLOW_LIB) $(TOP_SETUP)
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/floorplan.tcl,2_floorplan,$(PLACE_VIEWS))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_DIR)/pdn.tcl
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/pdn.tcl,3_pdn)
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/pdn.tcl,3_pdn,$(PLACE_VIEWS))
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_DIR)/place.tcl $(TOP_SDC) $(TOP_DIR)/spares.tcl $(TOP_FLOW_LIB)
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/place.tcl,5_place)
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/place.tcl,5_place,$(PLACE_VIEWS))
 
-.PHONY: slice-abstract top-floorplan top-pdn top-place top-check top-early
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/cts.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/cts.tcl,6_cts)
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_DIR)/route.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/route.tcl,7_route)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/final.tcl,8_final)
+
+# The stream takes the routed slice's own layout for each copy
+$(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.gds flow/lib/stream.sh
+	flow/lib/stream.sh bluegill_rob $(TOP_BUILD)/8_final.def $@ "$(CELL_LEFS) $(SLICE_LEF)" "$(CELL_GDS) $(SLICE_BUILD)/8_final.gds" \
+	  > $(TOP_BUILD)/8_final.stream.log 2>&1 || { tail -20 $(TOP_BUILD)/8_final.stream.log; exit 1; }
+	@grep -h '^stream:\|ERROR' $(TOP_BUILD)/8_final.stream.log
+
+.PHONY: slice-abstract top-floorplan top-pdn top-place top-check top-early top-cts top-route top-final top-gds
 slice-abstract: $(SLICE_LEF) $(SLICE_LIBS)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/5_place.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/8_final.odb
+top-gds: $(TOP_BUILD)/8_final.gds
 
 # Hold the placed top to its floorplan targets
 top-check: $(TOP_BUILD)/5_place.odb
@@ -47,3 +83,15 @@ top-check: $(TOP_BUILD)/5_place.odb
 # Constraints and taps of the placed top against the sign-off limits
 top-early: $(TOP_BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/bluegill_rob.toml --early $(TOP_BUILD)/5_place.odb
+
+# Hand-off timing views of the top, one OpenROAD session a corner
+TOP_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/bluegill_rob_$(corner).lib)
+
+$(TOP_BUILD)/bluegill_rob_%.lib: $(TOP_BUILD)/8_final.odb $(TOP_DIR)/views.tcl $(TOP_DIR)/views.sdc
+	env BUILD_DIR=$(TOP_BUILD) NUM_CORES=$(NUM_CORES) VIEW_CORNER=$* \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(TOP_DIR)/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
+	  || { grep -h 'Error\|ERROR' $(TOP_BUILD)/views_$*.log; exit 1; }
+	@grep -h '^flow:' $(TOP_BUILD)/views_$*.log || true
+
+.PHONY: top-views
+top-views: $(TOP_LIBS)

@@ -2,6 +2,9 @@
 
 set slice_master_name rob_slice
 set slice_view_dir build/rob_slice_views
+if {[info exists ::env(SLICE_VIEW_DIR)]} {
+  set slice_view_dir $::env(SLICE_VIEW_DIR)
+}
 
 # Read the technology and cell abstracts with the slice abstract
 proc read_top_abstracts {} {
