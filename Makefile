@@ -4,7 +4,8 @@ SIGNOFF ?= signoff
 TOP_CONFIG := signoff/bluegill_rob.toml
 SLICE_CONFIG := signoff/rob_slice.toml
 
-.PHONY: all check bench mutants coverage early model refcheck pictures entries2 fourstate clean
+.PHONY: all check bench mutants coverage early model refcheck pictures entries2 fourstate clean \
+  layout handoff signoff signoff-slice signoff-top own-checks
 
 all: check
 
@@ -49,6 +50,54 @@ entries2:
 # Four-state reset simulation
 fourstate:
 	scripts/fourstate.sh
+
+# Both levels from the netlists to GDS
+layout: $(SLICE_BUILD)/8_final.gds $(TOP_BUILD)/8_final.gds
+
+# Hand-off views of every level
+HANDOFF := build/handoff
+handoff: layout $(SLICE_LIBS) $(SLICE_LEF) $(TOP_LIBS)
+	@mkdir -p $(HANDOFF)/rob_slice $(HANDOFF)/bluegill_rob
+	cp $(SLICE_BUILD)/8_final.gds $(HANDOFF)/rob_slice/rob_slice.gds
+	cp $(SLICE_BUILD)/8_final.v $(HANDOFF)/rob_slice/rob_slice.v
+	cp $(SLICE_BUILD)/8_final.spef $(HANDOFF)/rob_slice/rob_slice.spef
+	cp $(SLICE_LEF) $(SLICE_LIBS) $(HANDOFF)/rob_slice/
+	cp $(SLICE_DIR)/func.sdc $(HANDOFF)/rob_slice/rob_slice_func.sdc
+	cp $(SLICE_DIR)/shift.sdc $(HANDOFF)/rob_slice/rob_slice_shift.sdc
+	cp $(TOP_BUILD)/8_final.gds $(HANDOFF)/bluegill_rob/bluegill_rob.gds
+	cp $(TOP_BUILD)/8_final.v $(HANDOFF)/bluegill_rob/bluegill_rob.v
+	cp $(TOP_BUILD)/8_final.spef $(HANDOFF)/bluegill_rob/bluegill_rob.spef
+	cp $(TOP_BUILD)/bluegill_rob.lef $(TOP_LIBS) $(HANDOFF)/bluegill_rob/
+	cp $(TOP_DIR)/func.sdc $(HANDOFF)/bluegill_rob/bluegill_rob_func.sdc
+	cp $(TOP_DIR)/shift.sdc $(HANDOFF)/bluegill_rob/bluegill_rob_shift.sdc
+	@echo "handoff: views in $(HANDOFF)"
+
+# Sign-off of every level, the slice first, then the project's own checks.
+# Every step runs; the target fails at the end if any of them failed.
+signoff: handoff
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-slice:
+	$(SIGNOFF) run $(SLICE_CONFIG) --out build/signoff/rob_slice
+
+signoff-top:
+	$(SIGNOFF) run $(TOP_CONFIG) --out build/signoff/bluegill_rob
+
+own-checks:
+	@mkdir -p $(HANDOFF)/rob_slice $(HANDOFF)/bluegill_rob
+	@status=0; \
+	scripts/scan_shift.sh $(SLICE_BUILD)/8_final.v $(TOP_BUILD)/8_final.v || status=1; \
+	$(OPENROAD) -exit -no_init -threads 2 -python scripts/check_layout.py \
+	  $(SLICE_BUILD)/8_final.odb $(TOP_BUILD)/8_final.odb \
+	  --slice-map $(HANDOFF)/rob_slice/rob_slice_spares.csv \
+	  --top-map $(HANDOFF)/bluegill_rob/bluegill_rob_spares.csv || status=1; \
+	scripts/flat_timing.sh || status=1; \
+	scripts/fourstate.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
