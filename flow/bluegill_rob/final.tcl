@@ -12,6 +12,15 @@ set ::clock_tree_built 1
 read_sdc flow/bluegill_rob/func.sdc
 set_propagated_clock [all_clocks]
 
+# Fill the empty sites of the rows. Each threshold voltage has its own
+# fillers, and a gap takes those of its neighbours' implant.
+filler_placement [concat {*}[lmap vt $vt_list {
+  set fill_tag [asap7_vt_tag $vt]
+  list FILLER_ASAP7_75t_$fill_tag FILLERxp5_ASAP7_75t_$fill_tag
+}]]
+connect_supplies
+check_placement -verbose
+
 # Extract the routed wires with the platform's rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -27,7 +36,8 @@ report_clock_tree clk
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Write the netlist, the DEF for the stream and the database
-set fill_tag [asap7_vt_tag [lindex $vt_list 0]]
-write_verilog -remove_cells [lmap size {"" xp5} {format FILLER%s_ASAP7_75t_%s $size $fill_tag}] $build_dir/8_final.v
+set fillers [lmap vt $vt_list {format FILLER_ASAP7_75t_%s [asap7_vt_tag $vt]}]
+lappend fillers {*}[lmap vt $vt_list {format FILLERxp5_ASAP7_75t_%s [asap7_vt_tag $vt]}]
+write_verilog -remove_cells $fillers $build_dir/8_final.v
 write_def $build_dir/8_final.def
 save_stage 8_final

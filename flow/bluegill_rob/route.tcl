@@ -36,10 +36,4 @@ report_stage 7_repaired
 detailed_route -output_drc $build_dir/7_route.drc.rpt -save_guide_updates -verbose 1
 check_antennas -report_file $build_dir/7_route.antenna.rpt
 
-# Fill the empty sites of the band, channel and strip rows
-set fill_tag [asap7_vt_tag [lindex $vt_list 0]]
-filler_placement [lmap size {"" xp5} {format FILLER%s_ASAP7_75t_%s $size $fill_tag}]
-connect_supplies
-check_placement -verbose
-
 save_stage 7_route

@@ -3,9 +3,9 @@
 VIEW_BUILD := build/rob_slice_views
 VIEW_CORNERS := SS TT FF
 
-# The top is floorplanned and placed with views of the slice once it has its
-# clock tree, so that it can start while the slice routes. Its clock tree,
-# repair and routing use the views of the routed slice.
+# The top is built with views of the slice once it has its clock tree, so
+# that it can be placed, clocked and routed while the slice routes. Its final
+# timing and the hand-off use the views of the routed slice.
 SLICE_VIEW_STAGE ?= 8_final
 SLICE_VIEW_DB := $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
 SLICE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/rob_slice_$(corner).lib)
@@ -51,13 +51,13 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_DIR)/pdn.tcl
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_DIR)/place.tcl $(TOP_SDC) $(TOP_DIR)/spares.tcl $(TOP_FLOW_LIB)
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/place.tcl,5_place,$(PLACE_VIEWS))
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/cts.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/cts.tcl,6_cts)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_DIR)/cts.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/cts.tcl,6_cts,$(PLACE_VIEWS))
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_DIR)/route.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/route.tcl,7_route)
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/route.tcl,7_route,$(PLACE_VIEWS))
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/final.tcl,8_final)
 
 # The stream takes the routed slice's own layout for each copy
