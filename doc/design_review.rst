@@ -86,7 +86,9 @@ it.
      - high
      - The stall gate is in the A0 pick path with its input tied inactive,
        and the pick, gate included, is held to 880 ps.
-     - Placement report of the pick path at the slow corner, and A1 sign-off
+     - Placement report of the pick path at the slow corner, and A1 sign-off.
+       Open: 990 and 1,115 ps in r05; 821 ps with registered head bits in
+       r06, not taken because the return tag then failed by 71 ps
    * - R8
      - The slice was sized at (6,471 + 3,140) / (154 x 118) = 52.9% before
        taps, hold buffers on 1,172 SRAM inputs, scan hold buffers and growth
@@ -94,7 +96,7 @@ it.
      - medium
      - The slice is sized for about 3,800 um2 of routed cells, 165 by
        118 um, and the die about 169 by 1,034 um.
-     - Utilization script on the routed slice, at 53%
+     - Utilization script on the routed slice, at 53%. Met: 53.5% (r07)
    * - R9
      - Channels are 128 um apart, so a port buffer in the 2 um strips near a
        slice's mid-height is up to 59 um from the nearest top spare. About
@@ -102,7 +104,7 @@ it.
      - medium
      - Clusters of combinational spares in both strips at each slice's
        mid-height, and 39 um above and below it.
-     - Spare-reach script at the top
+     - Spare-reach script at the top. Met at the clock tree: 22.7 um (r08)
    * - R10
      - Slice 7's trunk leg is 208 ps at SS and 143 ps at FF, with 67 ps of
        wire that hardly scales. Inner taps padded with buffers to match at SS
@@ -112,7 +114,9 @@ it.
      - Inner taps are padded partly with wire, the eight slice pins match
        within 50 ps at SS and FF, and each slice tree is held to 35 ps.
      - Clock insertion and skew script over every sink of both levels, at
-       SS and FF
+       SS and FF. Slice pins within 14.5 ps at SS and 30.9 ps at FF with
+       estimated wires (r08); the slice tree spreads about 80 ps (r07), over
+       its 35 ps; the script waits for a routed top
    * - S1
      - After a reset of ``clk`` alone, a return issued before the reset
        arrives for wave 0, slot 0, which a new load has taken. Its data is

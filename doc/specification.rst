@@ -410,9 +410,12 @@ The band's registers hang on a tree of their own below a band root buffer,
 which the root feeds through pad stages that alternate across the band.
 Stages are added until the mean latency of the band's registers meets the
 mean slice pin arrival plus the slice's own mean register latency. The
-slice's timing view of each corner records that latency, so the top is
-balanced to the routed slice. ``clk_cfg`` gets a tree of its own in the
-band.
+slice's timing view of each corner records that latency. The top is
+placed, clocked and routed with the views of the slice once the slice has
+its clock tree (with wires estimated from placement), so that it can be
+built while the slice routes. Its final timing, the flat timing and the
+hand-off use the views of the routed slice, which show any difference
+between the two latencies. ``clk_cfg`` gets a tree of its own in the band.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
@@ -787,6 +790,38 @@ Returns enter on the west edge and releases leave on the east, each slice's
 data and mask bits beside it. The return tag and handshake and the scan pins
 sit on the west edge of the band, and the release tag, the sequencer and
 register ports, the clocks and the resets on its east edge.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized slice has 17,041 cells. Its core is set by the macro
+columns and the 53% target. The height stacks two banks and their 64x21
+macros with three gaps of about 1.8 um, 450 rows (121.5 um), and the width
+is 2,910 sites (157.14 um), with 1.08 um from the core to each edge. The
+routed slice then holds 3,751 um2 of standard cells (taps, hold buffers
+and spares included) and 6,471 um2 of macros in 19,093 um2 of core, which
+is 53.5%.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Slice
+     - 159.30
+     - 123.66
+     - 19,699
+   * - Die
+     - 163.62
+     - 1,077.84
+     - 176,356
+
+The die stacks eight slices, six 37-row channels (9.99 um), a band of 103
+rows (27.81 um) for the top's 2,269 um2 of synthesized cells, and one row
+at the south and two at the north. It is one slice wide plus a 2.16 um
+strip on each side.
 
 Timing budgets
 --------------

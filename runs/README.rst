@@ -55,6 +55,33 @@ estimate.
      - 
      - 
      - 942 releases per 1000 cycles (four entries), 945 (two entries)
+   * - r06
+     - bluegill_rob
+     - detailed placement, registered pick (not taken)
+     - -71
+     - -6,251
+     - not timed
+     - not routed
+     - not run
+     - pick 821 ps against 880 ps, return tag -71 ps
+   * - r07
+     - rob_slice
+     - routed, streamed, whole sign-off run
+     - +131.3
+     - 0
+     - +0.6 ps
+     - none (0 router violations)
+     - 7,090 (sign-off deck)
+     - 159.30 x 123.66 um, 53.5% routed, 38.3 mW, IR drop 0.89%
+   * - r08
+     - bluegill_rob
+     - clock tree; global routing fails
+     - -53.1
+     - -4,432
+     - met (269 buffers)
+     - 127,065 on M3, 14,620 on M5
+     - not run
+     - slice pins within 14.5 ps (SS) and 30.9 ps (FF)
 
 Records
 -------
@@ -66,3 +93,6 @@ Records
    r03_bench
    r04_pick_onehot
    r05_top_spares
+   r06_pick_registered
+   r07_slice_route
+   r08_top_cts

@@ -10,8 +10,8 @@ macro: eight identical lane-slice partitions (`rob_slice`, each with four
 64x256 banks and their 64x21 check memories) in one column, and a shared top
 (`bluegill_rob`) in a central band.
 
-<img src="runs/pictures/bluegill_rob.png" alt="Placed top: eight slices in a column, the band in the middle" height="360">
-<img src="runs/pictures/rob_slice.png" alt="Placed slice: macro columns at the west and east, logic between" height="180">
+<img src="runs/pictures/bluegill_rob.png" alt="Top with its clock tree: eight slices in a column, the band in the middle" height="360">
+<img src="runs/pictures/rob_slice.png" alt="Routed slice: macro columns at the west and east, logic between" height="180">
 
 The documents are in `doc/`: the specification, the interface (ports,
 registers and every collision rule), the partition's ports, integration
@@ -19,30 +19,56 @@ notes and the design-review table. Run records are in `runs/`.
 
 ## State
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed; clock trees, routing, GDS and the whole sign-off run are still
-to come. The figures below come from the runs named in `runs/README.rst`, made on
-the RTL of commit `2f1fc84`, which is unchanged since.
+The design is **not signed off**. The slice is routed, streamed and run
+through the whole sign-off, which fails on its deck and routing rules, four
+slew pins and three wires missing from the stream (run r07). The top has its
+clock tree but does not route: global routing runs the nets that cross a
+slice on the blocked M3 and M5 instead of M7 and ends with congestion (run
+r08), so the top has no GDS, extraction or sign-off run, and no flat timing
+exists. `signoff/pending` lists every miss with its figure, and `runs/`
+holds the records.
+
+The RTL is frozen at commit `3f173b4`, on which every layout figure below
+rests. Later RTL changes need a reason from a report, a review or a failing
+test. The outline that 53% slice utilization gives is derived in the
+specification (Floorplan, Outline at RTL freeze): the slice is 159.30 by
+123.66 um (19,699 um2) and the die 163.62 by 1,077.84 um (176,356 um2). The
+layout figures come from the flow of the commit that adds this text. SRAM
+timing rests on typical-only views with a 10% derate, so figures through
+the SRAMs are estimates.
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Main clock 850 MHz at SS with OCV, setup | slice +304.5 ps, top -7 ps (placed, ideal clocks) | r01, r05 | open: no clock tree or routing yet |
-| Hold at FF | not measured | | open |
-| Release pick within 880 ps (R7) | 990 ps from the arrival bits, 1,115 ps through the drained-slot bypass | r04, r05 | open |
-| Insertion delay at most 595 ps, skew 100 ps | no clock tree yet | | open |
-| SLVT at most 32% of cells | slice 0.5%, top 8.5% (placed) | r01, r02 | met so far |
-| Partition utilization 53%, channels at most 12 um | 50.6% placed (53.1% projected routed), channels 10.04 um | r01, r02 | met so far |
-| Spares at least 3% of cell area, within 30 um | slice 4.1%, 22.8 um; top 4.0%, 22.8 um (placed) | r01, r05 | met so far |
-| Static IR drop 3% (1.5% a level) | not run | | open |
+| Main clock 850 MHz at SS with OCV, setup | slice +131.3 ps routed and extracted; top -53.1 ps after its clock tree (return tag to the bank decision), placement-estimated wires | r07, r08 | slice met; top open |
+| Hold at FF | slice +4.3 ps at sign-off; top met after its clock tree (estimated) | r07, r08 | slice met; top not routed |
+| Release pick within 880 ps (R7) | 990 ps from the arrival bits, 1,115 ps through the drained-slot bypass; a registered design reached 821 ps but broke the return tag and was not taken | r05, r06 | open |
+| Insertion delay at most 595 ps, skew 100 ps | not measured over every sink; estimated up to about 590 ps, slice tree spread about 80 ps at SS | r07, r08 | open |
+| Slice clock pins within 50 ps at SS and FF (R10) | 14.5 ps at SS, 30.9 ps at FF (estimated wires) | r08 | met so far |
+| SLVT at most 32% of cells | slice 0.42%, top 9.73%, block 1.44% | r07, r08 | met |
+| Partition utilization 53%, channels at most 12 um | 53.5% routed; channels 9.97 to 10.04 um | r07 | met |
+| Spares at least 3% of cell area, within 30 um | slice 3.44%, 22.8 um (routed); top 3.33%, 22.7 um (clock tree) | r07, r08 | met |
+| Static IR drop 3% (1.5% a level) | slice 0.89% at 38.3 mW; top not run | r07 | slice met; top open |
+| Scan shift through every chain | 35 chains pass (slice final netlist in the top's clock-tree netlist) | r07 | final top netlist open |
 | Sustained release rate, four entries | 942 per 1000 cycles (at least 850) | r03 | met |
 | Sustained release rate, two entries | 945 per 1000 cycles (at least 800) | r03 | met |
 | Uncontended return to release | 6 cycles (at most 9) | r03 | met |
 | Satisfied wait to wake | 1 to 2 cycles (at most 4) | r03 | met |
-| Cells per slice, planned 20,000 | 17,049 at synthesis | r01 | |
+| Coverage of lines and branches | 100% and 100% (490 lines, 144 branches), in continuous integration | r03 | met |
+| Cells per slice, planned 20,000 | 17,041 at synthesis | r07 | |
 | Cells at the top, planned 12,000 | 16,477 at synthesis | r05 | over plan, inside the lock's ceiling of 24,000 |
 
-The RTL is not frozen yet. `signoff/pending` lists every open item with its
-figure.
+## Own checks
+
+Each script prints one PASS or FAIL line per target and exits non-zero on a
+failure or on an input that it cannot read. The table says on which bad
+input each was seen to fail.
+
+| Script | Checks | Seen to fail on |
+| --- | --- | --- |
+| `scripts/scan_shift.sh` | A pseudo-random pattern shifted through every chain of both levels in Icarus, length and polarity read from the netlist | the unstitched scan outputs' second drivers, a broken link, a tied scan enable, a wrong chain length |
+| `scripts/check_layout.py` | SLVT share, slice utilization and outline, channels, spare share and reach; writes the spare-cell maps | a tightened limit, three deleted spare clusters, a wider slice, a moved slice |
+| `scripts/flat_timing.sh` | Setup at SS, hold at SS and FF, insertion delay and skew over every sink at SS, TT and FF, slice pin spread and tree skew, in sta on both levels' netlists and SPEF | a missing SPEF, a broken netlist, unannotated nets |
+| `scripts/fourstate.sh` | No control output unknown after reset, in Icarus | no failing input is on record yet |
 
 ## Using it
 
@@ -55,12 +81,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Rumur
 | Command | What it does |
 | --- | --- |
 | `make check` | The test command: lock, design, bench, coverage and mutants on the RTL; the slice through global placement with its constraint, macro and supply checks and the floorplan check; `signoff --early` on both levels |
-| `make slice-place`, `make top-place` | Build a level through detailed placement, a saved database after each stage |
+| `make slice-gds`, `make top-route` | Build a level through its stages (synthesis, floorplan, grid, placement, clock tree, routing, final views, stream), a saved database after each |
+| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | The whole sign-off of the slice, then of the top, then the project's own checks (scan shift, layout targets and spare-cell maps, flat timing, four-state); takes hours |
+| `make own-checks` | The project's own checks alone, on the final databases |
 | `make entries2` | The sustained workload built with two conflict-buffer entries |
 | `make fourstate` | Four-state reset simulation in Icarus |
 | `make refcheck` | Bench traces replayed through the Python reference model |
 | `make model` | The Murphi protocol models (outside continuous integration) |
-| `make pictures` | Layout pictures of the placed levels |
+| `make pictures` | Layout pictures of the latest stage of each level |
 
 Build products go to `build/`. Continuous integration runs `.ci/run`, which
 calls `make check`.
