@@ -59,10 +59,24 @@ slice abstract blocks, instead of on M7, which is free over the slices and
 carries under 1% of the demand. The clock trunk from the buffer in the
 channel below slice 5 to the one above it is routed on M5 across the slice,
 for example. Removing the top's supply wires, or the implant obstructions of
-the slice abstract, before global routing changed nothing. The cause is not
-found yet. The next checks are the router's capacity on M7 over a slice
-cell by cell, a slice abstract that blocks only M1 to M6 inside a keep-out
-of the pins, and routing the crossing nets with a minimum layer of M7.
+the slice abstract, before global routing changed nothing. A further run with
+M3 and M5 held back by 99% everywhere moved the crossings to M7, which then
+carried 29% of its capacity and still overflowed:
+
+.. code-block:: text
+
+   M3               62263         98175          157.68%             0 /  4 / 75392
+   M5               62798         65095          103.66%             0 /  3 / 41626
+   M7              315195         92433           29.33%             0 /  3 / 35684
+
+The overflow lies in two columns over every slice, x = 30 to 50 um and 90 to
+110 um, under the command, status and scan pins of the slices, which sit at
+the same x in every slice. The nets to slices 5 to 7 (and 2 to 0) all climb
+in those columns, while M7 beside them stays empty. The cause is not
+settled yet. The next steps are to route the crossing nets with a minimum
+layer of M7, to spread them over the free M7 tracks at the slice's west and
+east before they cross, and to check the router's M7 capacity cell by cell
+over a slice.
 
 The top therefore has no routed database, GDS, extracted timing or sign-off
 run in this revision. Its flow stops at ``build/bluegill_rob/6_cts.odb``.
