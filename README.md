@@ -33,9 +33,23 @@ rests. Later RTL changes need a reason from a report, a review or a failing
 test. The outline that 53% slice utilization gives is derived in the
 specification (Floorplan, Outline at RTL freeze): the slice is 159.30 by
 123.66 um (19,699 um2) and the die 163.62 by 1,077.84 um (176,356 um2). The
-layout figures come from the flow of the commit that adds this text. SRAM
+layout figures come from the flow scripts of commit `9feb37d` (r07 says the one line that changed after its final stage). SRAM
 timing rests on typical-only views with a 10% derate, so figures through
 the SRAMs are estimates.
+
+Open work, in the order that unblocks most:
+
+- Route the top. The nets that cross a slice climb in the columns under the
+  slices' command pins and overflow there (r08).
+- Find why the sign-off deck and router checker report 7,090 and 11,486
+  violations on the slice that the flow's detailed route does not (r07),
+  restore the three M2 wires missing from the stream, and mend the four
+  slew pins by ECO.
+- Meet the pick budget without breaking the return tag (R7, r06), and the
+  return tag itself (-53 ps after the top's clock tree).
+- Narrow the slice tree (about 80 ps against the plan's 35 ps), then run
+  flat timing and the insertion and skew check on a routed top.
+- The four-state script has no failing input on record.
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
