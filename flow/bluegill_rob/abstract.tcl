@@ -20,6 +20,14 @@ if {$clock_buffers > 0} {
 }
 puts "flow: clock is [expr {$clock_buffers > 0 ? "propagated through $clock_buffers buffers" : "ideal"}]"
 
+# Write the abstract once, with the slow view. Every layer that the slice
+# uses is blocked over the extent of its shapes, so the top crosses it on M7.
+if {$corner eq $slow_corner} {
+  set lef_file $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  puts "flow: wrote $lef_file"
+}
+
 # Extract a routed slice and estimate a placed one
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -52,11 +60,3 @@ puts [format "flow: mean register latency %.1f ps at %s" $latency $corner]
 set lib_file $build_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 puts "flow: wrote $lib_file"
-
-# Write the abstract once, with the slow view. Every layer that the slice
-# uses is blocked over the extent of its shapes, so the top crosses it on M7.
-if {$corner eq $slow_corner} {
-  set lef_file $build_dir/$design.lef
-  write_abstract_lef -bloat_occupied_layers $lef_file
-  puts "flow: wrote $lef_file"
-}

@@ -21,6 +21,15 @@ filler_placement [concat {*}[lmap vt $vt_list {
 connect_supplies
 check_placement -verbose
 
+# Write the netlist, the DEF for the stream and the database before
+# extraction. The extractor rewrites the routed wires, and a database saved
+# after it breaks the router's own rules.
+set fillers [lmap vt $vt_list {format FILLER_ASAP7_75t_%s [asap7_vt_tag $vt]}]
+lappend fillers {*}[lmap vt $vt_list {format FILLERxp5_ASAP7_75t_%s [asap7_vt_tag $vt]}]
+write_verilog -remove_cells $fillers $build_dir/8_final.v
+write_def $build_dir/8_final.def
+save_stage 8_final
+
 # Extract the routed wires with the platform's rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -34,10 +43,3 @@ report_checks -path_delay min -corner $fast_corner -group_path_count 20 \
   -fields {slew cap input_pins fanout} -format full_clock_expanded > $build_dir/8_final.hold.rpt
 report_clock_tree clk
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Write the netlist, the DEF for the stream and the database
-set fillers [lmap vt $vt_list {format FILLER_ASAP7_75t_%s [asap7_vt_tag $vt]}]
-lappend fillers {*}[lmap vt $vt_list {format FILLERxp5_ASAP7_75t_%s [asap7_vt_tag $vt]}]
-write_verilog -remove_cells $fillers $build_dir/8_final.v
-write_def $build_dir/8_final.def
-save_stage 8_final
