@@ -49,7 +49,6 @@ Open work, in the order that unblocks most:
   return tag itself (-53 ps after the top's clock tree).
 - Narrow the slice tree (about 80 ps against the plan's 35 ps), then run
   flat timing and the insertion and skew check on a routed top.
-- The four-state script has no failing input on record.
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -82,7 +81,7 @@ input each was seen to fail.
 | `scripts/scan_shift.sh` | A pseudo-random pattern shifted through every chain of both levels in Icarus, length and polarity read from the netlist | the unstitched scan outputs' second drivers, a broken link, a tied scan enable, a wrong chain length |
 | `scripts/check_layout.py` | SLVT share, slice utilization and outline, channels, spare share and reach; writes the spare-cell maps | a tightened limit, three deleted spare clusters, a wider slice, a moved slice |
 | `scripts/flat_timing.sh` | Setup at SS, hold at SS and FF, insertion delay and skew over every sink at SS, TT and FF, slice pin spread and tree skew, in sta on both levels' netlists and SPEF | a missing SPEF, a broken netlist, unannotated nets |
-| `scripts/fourstate.sh` | No control output unknown after reset, in Icarus | no failing input is on record yet |
+| `scripts/fourstate.sh` | No control output unknown after reset, in Icarus | a copy of the RTL whose `rel_valid` register keeps its value in reset (119 cycles with an unknown control output) |
 
 ## Using it
 
