@@ -14,8 +14,14 @@ set_propagated_clock [all_clocks]
 
 # Route globally with a quarter of each layer held back for the detailed
 # router. Over the slices only M7 is open, which the slice abstracts mark.
+# The global router blocks a hard macro on the last routing layer as well,
+# so it is given M8 with no capacity, which leaves M7 open over the slices
+# and puts no wire on M8.
+set global_layer M8
+set_routing_layers -signal $min_routing_layer-$global_layer -clock $min_clock_layer-$global_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
+set_global_routing_layer_adjustment $global_layer 1.0
+global_route -verbose -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 7_global_route
 
@@ -32,7 +38,21 @@ global_route -end_incremental -congestion_report_file $build_dir/7_route.increme
 estimate_parasitics -global_routing
 report_stage 7_repaired
 
+# Stop if any guide reached M8
+set high_guides 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq $global_layer} {
+      incr high_guides
+    }
+  }
+}
+if {$high_guides > 0} {
+  error "route: $high_guides global-route guides on $global_layer"
+}
+
 # Route in detail on the top's layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $build_dir/7_route.drc.rpt -save_guide_updates -verbose 1
 check_antennas -report_file $build_dir/7_route.antenna.rpt
 
