@@ -15,7 +15,7 @@ define openroad_stage
 	env BLOCK_DIR=$(1) BUILD_DIR=$(2) NUM_CORES=$(NUM_CORES) $(5) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(3) > $(2)/$(4).log 2>&1 \
 	  || { grep -h 'Error\|ERROR' $(2)/$(4).log; exit 1; }
-	@grep -h '^flow:\|^scan:\|^spares:\|^check:\|^worst\|^tns\|^Design area' $(2)/$(4).log || true
+	@grep -h '^flow:\|^eco:\|^scan:\|^spares:\|^check:\|^worst\|^tns\|^Design area' $(2)/$(4).log || true
 endef
 
 # Slice stages
@@ -44,7 +44,15 @@ $(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/5_place.odb $(SLICE_DIR)/cts.tcl $(SLIC
 $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_cts.odb $(SLICE_DIR)/route.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/route.tcl,7_route)
 
-$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/7_route.odb $(SLICE_DIR)/final.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl
+# Extract the routed slice for its ECO, which mends what only the extracted
+# wires show
+$(SLICE_BUILD)/7_route.spef: $(SLICE_BUILD)/7_route.odb $(SLICE_DIR)/extract.tcl flow/lib/eco.tcl
+	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/extract.tcl,7_extract)
+
+$(SLICE_BUILD)/7_eco.odb: $(SLICE_BUILD)/7_route.spef $(SLICE_DIR)/eco.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/eco.tcl
+	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/eco.tcl,7_eco)
+
+$(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/7_eco.odb $(SLICE_DIR)/final.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/final.tcl,8_final)
 
 # Cell and macro abstracts, and the cell layouts, of every threshold voltage
@@ -58,7 +66,7 @@ $(SLICE_BUILD)/8_final.gds: $(SLICE_BUILD)/8_final.odb flow/lib/stream.sh
 	  > $(SLICE_BUILD)/8_final.stream.log 2>&1 || { tail -20 $(SLICE_BUILD)/8_final.stream.log; exit 1; }
 	@grep -h '^stream:\|ERROR' $(SLICE_BUILD)/8_final.stream.log
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-cts slice-route slice-final slice-gds
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-cts slice-route slice-eco slice-final slice-gds
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/3_pdn.odb
@@ -66,6 +74,7 @@ slice-global-place: $(SLICE_BUILD)/4_global_place.odb
 slice-place: $(SLICE_BUILD)/5_place.odb
 slice-cts: $(SLICE_BUILD)/6_cts.odb
 slice-route: $(SLICE_BUILD)/7_route.odb
+slice-eco: $(SLICE_BUILD)/7_eco.odb
 slice-final: $(SLICE_BUILD)/8_final.odb
 slice-gds: $(SLICE_BUILD)/8_final.gds
 

@@ -4,7 +4,7 @@ source flow/bluegill_rob/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/lib/hier.tcl
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 read_top_timing_libs
 apply_dont_use
 set_parasitics

@@ -37,6 +37,7 @@ connect_supplies
 global_route -end_incremental -congestion_report_file $build_dir/7_route.incremental.rpt
 estimate_parasitics -global_routing
 report_stage 7_repaired
+save_stage 7_global_route
 
 # Stop if any guide reached M8
 set high_guides 0

@@ -57,7 +57,15 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_DIR)/cts.tcl $(TOP_SDC) $
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_DIR)/route.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/route.tcl,7_route,$(PLACE_VIEWS))
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
+# Extract the routed top for its ECO, which times it with the routed
+# slice's views and repairs what they and the extracted wires show
+$(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb $(TOP_DIR)/extract.tcl flow/lib/eco.tcl
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/extract.tcl,7_extract)
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.spef $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/eco.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl flow/lib/eco.tcl
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/eco.tcl,7_eco)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco.odb $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/final.tcl,8_final)
 
 # The stream takes the routed slice's own layout for each copy
@@ -66,13 +74,14 @@ $(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.gds fl
 	  > $(TOP_BUILD)/8_final.stream.log 2>&1 || { tail -20 $(TOP_BUILD)/8_final.stream.log; exit 1; }
 	@grep -h '^stream:\|ERROR' $(TOP_BUILD)/8_final.stream.log
 
-.PHONY: slice-abstract top-floorplan top-pdn top-place top-check top-early top-cts top-route top-final top-gds
+.PHONY: slice-abstract top-floorplan top-pdn top-place top-check top-early top-cts top-route top-eco top-final top-gds
 slice-abstract: $(SLICE_LEF) $(SLICE_LIBS)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(TOP_BUILD)/7_eco.odb
 top-final: $(TOP_BUILD)/8_final.odb
 top-gds: $(TOP_BUILD)/8_final.gds
 

@@ -1,0 +1,36 @@
+# bluegill_rob ECO on the routed database
+
+source flow/bluegill_rob/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/clock.tcl
+source flow/lib/hier.tcl
+source flow/lib/eco.tcl
+
+# Time the routed top with the views of the routed slice and the extracted
+# wires, which the clock tree and routing stages could only estimate
+read_db $build_dir/7_route.odb
+read_top_timing_libs
+apply_dont_use
+set_parasitics
+set ::clock_tree_built 1
+read_sdc flow/bluegill_rob/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/7_route.spef
+report_stage 7_route_extracted
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Swap threshold voltages only, which keeps every cell's layout and so every
+# routed wire. Slow pins get an SLVT driver, and failing setup paths SLVT
+# cells where the SLVT share allows.
+set slew_limit 320
+set pins [slow_pins $slew_limit 10]
+puts "eco: [llength $pins] pins within 10 ps of the $slew_limit ps slew limit"
+puts "eco: [swap_drivers_to_slvt $pins] drivers moved to SLVT"
+repair_timing -setup -sequence vt_swap -setup_margin 5
+
+# Report what is left
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage 7_eco
+report_worst_slack -min -digits 1
+save_stage 7_eco
