@@ -7,7 +7,7 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
 rob_slice,hold_slack_ns,0.004337
 rob_slice,period_ns,1.176
-rob_slice,power_mw,38.2947
+rob_slice,power_mw,38.2948
 rob_slice,setup_slack_ns,0.13129
 rob_slice,synth_cells,17041
 rob_slice,timed_endpoints,20996

@@ -21,13 +21,13 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Swap threshold voltages only, which keeps every cell's layout and so every
-# routed wire. Slow pins get an SLVT driver, and failing setup paths SLVT
-# cells where the SLVT share allows.
+# routed wire. Slow pins get an SLVT driver. repair_timing's own threshold
+# swap is not used, because it crashes in the global router's callback on a
+# routed database (addDirtyNet).
 set slew_limit 320
 set pins [slow_pins $slew_limit 10]
 puts "eco: [llength $pins] pins within 10 ps of the $slew_limit ps slew limit"
 puts "eco: [swap_drivers_to_slvt $pins] drivers moved to SLVT"
-repair_timing -setup -sequence vt_swap -setup_margin 5
 
 # Report what is left
 report_check_types -max_slew -max_capacitance -max_fanout -violators
