@@ -29,7 +29,6 @@ module rob_bank_sched
   logic [CB_ENTRIES-1:0][BANK_BITS-1:0] entry_bank;
   logic [CB_ENTRIES-1:0]                entry_open;
   logic [BANK_BITS-1:0]                 port_bank;
-  logic                                 buffer;
   logic [ENTRY_BITS:0]                  free_count;
   logic                                 first_found;
   logic [ENTRY_BITS-1:0]                first_entry;
@@ -40,8 +39,15 @@ module rob_bank_sched
   logic [ENTRY_BITS-1:0]                second_entry;
   logic [WAVE_BITS-1:0]                 second_wave;
   logic [SLOT_BITS-1:0]                 second_slot;
-  logic                                 take_second;
-  logic                                 ready_next;
+  logic                                 same_bank;
+  logic                                 beat_drain_valid;
+  logic [ENTRY_BITS-1:0]                beat_drain_entry;
+  logic [WAVE_BITS-1:0]                 beat_drain_wave;
+  logic [SLOT_BITS-1:0]                 beat_drain_slot;
+  logic [CB_ENTRIES-1:0]                beat_valid_next;
+  logic [CB_ENTRIES-1:0]                no_beat_valid_next;
+  logic                                 beat_ready_next;
+  logic                                 no_beat_ready_next;
 
   // Mark the bank that the read picked one edge earlier takes at the same bank edge
   always_comb begin
@@ -50,10 +56,9 @@ module rob_bank_sched
     end
   end
 
-  // Buffer the beat when its bank is being read, else write it directly
+  // Buffer a stored beat when its bank is being read, else write it directly
   assign port_bank = bank_of(ret_wave, ret_slot);
   assign conflict = read_busy[port_bank];
-  assign buffer = stored & conflict;
 
   // Find the lowest free entry
   always_comb begin
@@ -108,15 +113,30 @@ module rob_bank_sched
     end
   end
 
-  // Take the second choice when the beat is written directly into the first choice's bank, which is never the read's
-  assign take_second = stored & (port_bank == first_bank);
-  assign drain_valid = take_second ? second_found : first_found;
-  assign drain_entry = take_second ? second_entry : first_entry;
-  assign drain_wave = take_second ? second_wave : first_wave;
-  assign drain_slot = take_second ? second_slot : first_slot;
+  // Take the second choice when a stored beat is written directly into the first choice's bank, which is never the read's
+  assign same_bank = port_bank == first_bank;
+  assign beat_drain_valid = same_bank ? second_found : first_found;
+  assign beat_drain_entry = same_bank ? second_entry : first_entry;
+  assign beat_drain_wave = same_bank ? second_wave : first_wave;
+  assign beat_drain_slot = same_bank ? second_slot : first_slot;
+
+  // Form every decision for both outcomes of the slot lookup and select with stored last, since the lookup settles last on the return tag's path
+  assign drain_valid = stored ? beat_drain_valid : first_found;
+  assign drain_entry = stored ? beat_drain_entry : first_entry;
+  assign drain_wave = stored ? beat_drain_wave : first_wave;
+  assign drain_slot = stored ? beat_drain_slot : first_slot;
+
+  always_comb begin
+    for (int entry = 0; entry < CB_ENTRIES; entry++) begin
+      no_beat_valid_next[entry] = entry_valid[entry] & ~(first_found && first_entry == ENTRY_BITS'(entry));
+      beat_valid_next[entry] = (entry_valid[entry] & ~(beat_drain_valid && beat_drain_entry == ENTRY_BITS'(entry)))
+                               | (conflict && buffer_entry == ENTRY_BITS'(entry));
+    end
+  end
 
   // Accept the next beat only while an entry stays free after this edge's decisions
-  assign ready_next = drain_valid | (free_count >= 2) | ((free_count == 1) & ~buffer);
+  assign no_beat_ready_next = first_found | (free_count >= 1);
+  assign beat_ready_next = beat_drain_valid | (free_count >= 2) | ((free_count == 1) & ~conflict);
 
   // Load and drain entries
   always_ff @(posedge clk) begin
@@ -126,21 +146,15 @@ module rob_bank_sched
       entry_slot <= '0;
       ready <= 1'b1;
     end else begin
+      entry_valid <= stored ? beat_valid_next : no_beat_valid_next;
       for (int entry = 0; entry < CB_ENTRIES; entry++) begin
-        if (drain_valid && drain_entry == ENTRY_BITS'(entry)) begin
-          entry_valid[entry] <= 1'b0;
-        end
-        if (buffer && buffer_entry == ENTRY_BITS'(entry)) begin
-          entry_valid[entry] <= 1'b1;
-        end
-
         // Load the tag of a dropped beat too, since the entry stays free; this keeps the slot lookup off the tag enables
         if (accept && conflict && buffer_entry == ENTRY_BITS'(entry)) begin
           entry_wave[entry] <= ret_wave;
           entry_slot[entry] <= ret_slot;
         end
       end
-      ready <= ready_next;
+      ready <= stored ? beat_ready_next : no_beat_ready_next;
     end
   end
 
