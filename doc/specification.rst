@@ -410,12 +410,18 @@ The band's registers hang on a tree of their own below a band root buffer,
 which the root feeds through pad stages that alternate across the band.
 Stages are added until the mean latency of the band's registers meets the
 mean slice pin arrival plus the slice's own mean register latency. The
-slice's timing view of each corner records that latency. The top is
-placed, clocked and routed with the views of the slice once the slice has
-its clock tree (with wires estimated from placement), so that it can be
-built while the slice routes. Its final timing, the flat timing and the
-hand-off use the views of the routed slice, which show any difference
-between the two latencies. ``clk_cfg`` gets a tree of its own in the band.
+slice's timing view of each corner records that latency. The top is built
+with the views of the routed slice from its floorplan on. Views of the
+slice with only its clock tree gave a latency 48 ps above the routed
+slice's at SS, which left the band late and broke hold into the band and on
+the release ports. ``clk_cfg`` gets a tree of its own in the band.
+
+The trunk is built with wires estimated from placement, and the extracted
+wires spread the slice pins further. The top's ECO stage therefore matches
+the pins again on the extracted wires, by moving the buffers of each
+slice's own tap and pad stages from SLVT to LVT or RVT until every pin is
+within 6 ps of the latest one at SS. A threshold swap keeps each cell's
+layout, so no wire changes.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
@@ -625,9 +631,13 @@ Power
 Each slice has M1 and M2 rails on every row, M5 straps over its macros and
 logic that join the rails to the macros' M4 supply stripes, and M6 straps
 that are its supply pins. The top has the same low grid in the band, the
-channels and the strips, and M7 straps over the whole die that join the
-slices' M6 straps. The block is fed over its M7 straps, so each level stops
-at the routing layer that the floorplan gives it.
+channels and the strips, and M7 straps over the slices that join the
+slices' M6 straps. No M7 strap lies over a strip, because its via stack onto
+every rail would block the M6 tracks on which the return and release bits
+cross the strip. Each strip has an M3 pair instead, which joins the strip
+rows' rails and is fed by the channel and band rails at their ends. The
+block is fed over its M7 straps, so each level stops at the routing layer
+that the floorplan gives it.
 
 The static IR drop of each rail is limited to 3% of the supply. The drops of
 the two levels add, so the budget is split 1.5% for the top, from the M7

@@ -1,5 +1,6 @@
 include = "signoff/bluegill_rob.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/bluegill_rob/1_synth.v"
@@ -56,3 +57,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "SDFH flops are swapped in and stitched after synthesis"
+
+# INJECT, the widest writable register, has no field in bits 29:26
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]"]
+reason = "bits 29:26 of the register write data fall on no field of any register (INJECT leaves them reserved), so nothing reads them"
+
+# Register port: a four-phase handshake between clk_cfg and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge", "request"]
+reason = "the request (clk_cfg) and the acknowledge (clk) each enter a two-stage synchronizer of their own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_data", "request_write"]
+reason = "held by the clk_cfg side from the request until the acknowledge, and taken in the clk domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data"]
+to = ["cfg_rdata"]
+reason = "held in the clk domain until the synchronized acknowledge has been seen, and taken into cfg_rdata on it"
+
+# Resets, asserted asynchronously
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_clk_sync.first_stage"]
+reason = "enters only its two-stage synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset.u_cfg_sync.first_stage"]
+reason = "enters only its two-stage synchronizer in the clk_cfg domain"

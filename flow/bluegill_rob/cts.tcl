@@ -170,8 +170,8 @@ clock_tree_synthesis -clk_nets [list [$band_root getName] clk_cfg] \
 estimate_parasitics -placement
 
 # Delay the band's tree until its registers meet the slices' registers: the
-# mean slice pin arrival plus the slice's own mean latency, which the slice
-# view of the corner records. Pad stages alternate across the band.
+# mean slice pin arrival plus the routed slice's own mean latency, which its
+# final view of the corner records. Pad stages alternate across the band.
 proc slice_latency {corner} {
   set file [open $::slice_view_dir/${::slice_master_name}_$corner.latency]
   set value [string trim [read $file]]

@@ -3,18 +3,14 @@
 VIEW_BUILD := build/rob_slice_views
 VIEW_CORNERS := SS TT FF
 
-# The top is built with views of the slice once it has its clock tree, so
-# that it can be placed, clocked and routed while the slice routes. Its final
-# timing and the hand-off use the views of the routed slice.
+# The top is built with the views of the routed slice. Views of the clocked
+# slice gave a register latency 48 ps above the routed slice's at SS and
+# obstructions that stop short of its wires, which the top's clock tree and
+# the sign-off comparison of the abstracts do not forgive.
 SLICE_VIEW_STAGE ?= 8_final
 SLICE_VIEW_DB := $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
 SLICE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/rob_slice_$(corner).lib)
 SLICE_LEF := $(VIEW_BUILD)/rob_slice.lef
-PLACE_VIEW_BUILD := build/rob_slice_place_views
-PLACE_VIEW_DB := $(SLICE_BUILD)/6_cts.odb
-PLACE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PLACE_VIEW_BUILD)/rob_slice_$(corner).lib)
-PLACE_LEF := $(PLACE_VIEW_BUILD)/rob_slice.lef
-PLACE_VIEWS := SLICE_VIEW_DIR=$(PLACE_VIEW_BUILD)
 
 TOP_FLOW_LIB := $(FLOW_LIB) flow/lib/hier.tcl
 TOP_SDC := $(TOP_DIR)/func.sdc
@@ -31,31 +27,21 @@ $(VIEW_BUILD)/rob_slice_%.lib: $(SLICE_VIEW_DB) $(TOP_DIR)/abstract.tcl $(TOP_DI
 $(SLICE_LEF): $(VIEW_BUILD)/rob_slice_SS.lib
 	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
 
-$(PLACE_VIEW_BUILD)/rob_slice_%.lib: $(PLACE_VIEW_DB) $(TOP_DIR)/abstract.tcl $(TOP_DIR)/slice_views.sdc $(FLOW_LIB) $(SLICE_SETUP)
-	@mkdir -p $(PLACE_VIEW_BUILD)
-	env BUILD_DIR=$(PLACE_VIEW_BUILD) NUM_CORES=$(NUM_CORES) VIEW_SOURCE=$(PLACE_VIEW_DB) VIEW_CORNER=$* \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(TOP_DIR)/abstract.tcl > $(PLACE_VIEW_BUILD)/abstract_$*.log 2>&1 \
-	  || { grep -h 'Error\|ERROR' $(PLACE_VIEW_BUILD)/abstract_$*.log; exit 1; }
-	@grep -h '^flow:' $(PLACE_VIEW_BUILD)/abstract_$*.log || true
-
-$(PLACE_LEF): $(PLACE_VIEW_BUILD)/rob_slice_SS.lib
-	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
-
 # Top stages
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(PLACE_LEF) $(PLACE_LIBS) $(TOP_DIR)/floorplan.tcl $(TOP_FLOW_LIB) $(TOP_SETUP)
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/floorplan.tcl,2_floorplan,$(PLACE_VIEWS))
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/floorplan.tcl $(TOP_FLOW_LIB) $(TOP_SETUP)
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/floorplan.tcl,2_floorplan)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_DIR)/pdn.tcl
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/pdn.tcl,3_pdn,$(PLACE_VIEWS))
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/pdn.tcl,3_pdn)
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_DIR)/place.tcl $(TOP_SDC) $(TOP_DIR)/spares.tcl $(TOP_FLOW_LIB)
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/place.tcl,5_place,$(PLACE_VIEWS))
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/place.tcl,5_place)
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_DIR)/cts.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/cts.tcl,6_cts,$(PLACE_VIEWS))
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(SLICE_LIBS) $(TOP_DIR)/cts.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/cts.tcl,6_cts)
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_DIR)/route.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
-	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/route.tcl,7_route,$(PLACE_VIEWS))
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/route.tcl,7_route)
 
 # Extract the routed top for its ECO, which times it with the routed
 # slice's views and repairs what they and the extracted wires show
