@@ -83,6 +83,61 @@ estimate.
      - not run
      - slice pins within 14.5 ps (SS) and 30.9 ps (FF)
 
+   * - r09
+     - rob_slice
+     - final stage again, threshold-swap ECO, whole sign-off run
+     - +131.3
+     - 0
+     - +4.3 ps
+     - none
+     - 0 (sign-off deck)
+     - SIGNOFF PASS, 28 checks; 2 drivers to SLVT for slew
+   * - r09
+     - bluegill_rob
+     - routed, streamed, whole sign-off run
+     - -62.6
+     - -4,826
+     - -25.1 ps
+     - 0 (M8 at no capacity); 6 router violations
+     - 0 (sign-off deck)
+     - 315.1 mW, IR drop 0.37%, skew 118.3 ps at SS (flat)
+   * - r10
+     - bluegill_rob
+     - global route (stopped)
+     - -35.0
+     - -2,606
+     - not timed
+     - 0
+     - not run
+     - bank decision formed for both lookup outcomes
+   * - r11
+     - bluegill_rob
+     - global route (stopped)
+     - -29.5
+     - -2,168
+     - not timed
+     - 0
+     - not run
+     - M3 pairs in the strips, no M7 via stack there
+   * - r12
+     - bluegill_rob
+     - clock tree (stopped)
+     - -24.6
+     - -1,300
+     - not timed
+     - not routed
+     - not run
+     - band balanced to the routed slice's latency
+   * - r13
+     - bluegill_rob
+     - routed, streamed, whole sign-off run
+     - -29.5
+     - -2,148
+     - -2.0 ps
+     - 0; 6 router violations
+     - 0 (sign-off deck)
+     - IR drop 14.6%, skew 115.5 ps at SS (flat), slice pins within 38.8 ps
+
 Records
 -------
 
@@ -96,3 +151,5 @@ Records
    r06_pick_registered
    r07_slice_route
    r08_top_cts
+   r09_extraction_and_global_route
+   r10_return_tag_and_top_views

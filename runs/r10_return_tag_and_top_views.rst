@@ -92,3 +92,91 @@ LVT to RVT), which keep every wire. On r09's layout this took 18 swaps:
    eco: 18 clock buffers slowed
    eco: slice pins after at SS from 249.4 to 259.3 ps, spread 9.9 ps
    eco: slice pins after at FF from 145.9 to 180.2 ps, spread 34.3 ps
+
+On r13's own layout the pins were 48.2 ps apart at SS before the swaps and
+38.8 ps after them (44.5 ps at FF). The two end legs have no pad stage, and
+the south one (slice 0) arrives 40 ps after the north one (slice 7), whose
+single tap buffer could not make up the gap.
+
+r13: routing and sign-off
+-------------------------
+
+r13 was built from the floorplan on the routed slice's views, with the RTL
+of r10, the strip supplies of r11 and the band balance of r12. Detailed
+routing started from 6,780 violations instead of r09's 9,473, with almost
+none left on M5 and M6, and ended after 64 iterations with 6:
+
+.. code-block:: text
+
+   6780 1226 1004 40 18 18 11 ... 8 7 7 6 6 6 6 6
+   violation type: Short   srcs: inst:u_slice0 net:net9193   on Layer M6
+   violation type: Short   srcs: net:VSS net:net9193         on Layer M6
+
+All six lie where three top nets reach drain-command pins of slice 0 with an
+M6 pad about 4 um inside the slice, on the slice's own M6 supply straps.
+
+The top's whole sign-off run (``signoff run signoff/bluegill_rob.toml
+--record``) passed 24 checks, the deck among them (0 violations beyond the
+rules that stock blocks break), and left these open:
+
+.. code-block:: text
+
+   OPEN  slack     fail setup/func/SS: -0.029488 ns (at least 0), ret_slot[0] to u_cmd.g_slice[4].acc_inject$_SDFF_PN0_/D; 118 of 7930 endpoints miss
+                   fail hold/func/FF: -0.001975 ns (at least 0), ret_data[177] to u_slice0/ret_data[177]
+   OPEN  routing   fail rules/Short/M6: 6 ... VDD and net9181 at 77.008 119.888 um
+   OPEN  lvs       fail shorts: 2 shorts: VDD to net9181, VSS to net8940 to net9193
+   FAIL  ir        fail drop/VDD: 14.56 % (at most 1.5), 102 mV at output7867 (163.323, 1075.14)
+
+The drop sits at the north end of the east strip beside slice 7. Each
+strip's M3 pair (two 0.09 um straps) is fed only at its ends, by the channel
+and band rails, and the rows above slice 7 and below slice 0 are cut, so the
+end strips are fed from one end only, over 124 um, while the port buffers
+along them draw their current. r09's M7 pairs in the strips dropped 0.37%.
+The grid has to feed the strips more often without pads on M4 to M6 in the
+rows where the port bits cross.
+
+The project's own checks on r13 (``make own-checks``):
+
+.. code-block:: text
+
+   scan_shift: PASS 35 chains
+   check_layout: PASS   (SLVT 1.52% of the block, slice 53.5%, channels 9.97 to 10.04 um, spares 3.44% and 3.27%, reach 22.8 and 22.7 um)
+   flat_timing: FAIL SS setup_wns -51.5 ps
+   flat_timing: PASS SS insertion_max 584.8 ps (limit 595)
+   flat_timing: FAIL SS skew 115.5 ps (limit 100)
+   flat_timing: FAIL FF hold_wns -26.9 ps
+   flat_timing: PASS FF skew 85.2 ps (limit 100)
+   fourstate: PASS
+
+Flat timing sees the slices' own registers. Its setup miss is the return
+tag again, and its hold misses are the return data ports into the slices'
+input registers, which sit late in the slice tree. The skew over every sink
+is the slice tree's 76.5 ps at SS plus the 38.8 ps between slice pins.
+
+.. list-table:: Top, r09 against r13
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r13
+   * - Setup at SS (sign-off)
+     - -62.6 ps, 128 endpoints
+     - -29.5 ps, 118 endpoints
+   * - Hold (sign-off)
+     - -25.1 ps, status and release ports
+     - -2.0 ps, two return ports
+   * - Router violations
+     - 6
+     - 6
+   * - Static IR drop
+     - 0.37%
+     - 14.6%
+   * - Slice pins at SS (extracted)
+     - 41.6 ps apart
+     - 38.8 ps apart
+   * - Skew over every sink at SS (flat)
+     - 118.3 ps
+     - 115.5 ps
+   * - Insertion at SS (flat)
+     - 561.8 ps
+     - 584.8 ps

@@ -20,6 +20,6 @@ for level in rob_slice bluegill_rob; do
   printf 'read_db build/%s/%s.odb\nwrite_def %s/%s.def\n' "$level" "$stage" "$work" "$level" > "$work/$level.tcl"
   openroad -exit -no_init "$work/$level.tcl" > "$work/$level.log" 2>&1
   extra=()
-  [ "$level" = bluegill_rob ] && extra=("$(realpath build/rob_slice_place_views/rob_slice.lef)")
+  [ "$level" = bluegill_rob ] && extra=("$(realpath build/rob_slice_views/rob_slice.lef)")
   "${PYTHON_EXE:-python3}" scripts/layout_picture.py "$work/$level.def" "runs/pictures/$level.png" "${extra[@]}"
 done

@@ -10,7 +10,7 @@ macro: eight identical lane-slice partitions (`rob_slice`, each with four
 64x256 banks and their 64x21 check memories) in one column, and a shared top
 (`bluegill_rob`) in a central band.
 
-<img src="runs/pictures/bluegill_rob.png" alt="Top with its clock tree: eight slices in a column, the band in the middle" height="360">
+<img src="runs/pictures/bluegill_rob.png" alt="Routed top: eight slices in a column, the band in the middle" height="360">
 <img src="runs/pictures/rob_slice.png" alt="Routed slice: macro columns at the west and east, logic between" height="180">
 
 The documents are in `doc/`: the specification, the interface (ports,
@@ -19,56 +19,62 @@ notes and the design-review table. Run records are in `runs/`.
 
 ## State
 
-The design is **not signed off**. The slice is routed, streamed and run
-through the whole sign-off, which fails on its deck and routing rules, four
-slew pins and three wires missing from the stream (run r07). The top has its
-clock tree but does not route: global routing runs the nets that cross a
-slice on the blocked M3 and M5 instead of M7 and ends with congestion (run
-r08), so the top has no GDS, extraction or sign-off run, and no flat timing
-exists. `signoff/pending` lists every miss with its figure, and `runs/`
-holds the records.
+The design is **not signed off**. The slice signs off: its whole run gives
+SIGNOFF PASS (28 checks, run r09). The top is routed, streamed and run
+through the whole sign-off (run r13), which passes 24 of its checks and
+leaves four open: setup on the return tag (-29.5 ps at SS) and 2 ps of hold
+on two return ports, three M6 shorts where top nets reach slice 0's drain
+command pins, the same shorts in the stream, and static IR drop (14.6% at
+the north end of the east strip, against 1.5%). Flat timing of the whole
+hierarchy misses setup by 51.5 ps at SS and hold by 26.9 ps at FF on the
+return data ports, and the skew over every sink is 115.5 ps at SS against
+100. `signoff/pending` lists every miss with its figure, and `runs/` holds
+the records.
 
-The RTL is frozen at commit `3f173b4`, on which every layout figure below
-rests. Later RTL changes need a reason from a report, a review or a failing
-test. The outline that 53% slice utilization gives is derived in the
-specification (Floorplan, Outline at RTL freeze): the slice is 159.30 by
-123.66 um (19,699 um2) and the die 163.62 by 1,077.84 um (176,356 um2). The
-layout figures come from the flow scripts of commit `9feb37d` (r07 says the one line that changed after its final stage). SRAM
-timing rests on typical-only views with a 10% derate, so figures through
-the SRAMs are estimates.
+The RTL was frozen at commit `3f173b4`. One change followed, with its
+reason from a report: the bank decision is formed for both outcomes of the
+return's slot lookup (commit `39ab792`, r10), which took the return tag
+from -61.8 ps to -35.0 ps after global routing. The outline that 53% slice
+utilization gives is derived in the specification (Floorplan, Outline at RTL
+freeze): the slice is 159.30 by 123.66 um (19,699 um2) and the die 163.62 by
+1,077.84 um (176,356 um2). The layout figures below come from the flow of
+commit `0c277ca`. SRAM timing rests on typical-only views with a 10%
+derate, so figures through the SRAMs are estimates.
 
 Open work, in the order that unblocks most:
 
-- Route the top. The nets that cross a slice climb in the columns under the
-  slices' command pins and overflow there (r08).
-- Find why the sign-off deck and router checker report 7,090 and 11,486
-  violations on the slice that the flow's detailed route does not (r07),
-  restore the three M2 wires missing from the stream, and mend the four
-  slew pins by ECO.
-- Meet the pick budget without breaking the return tag (R7, r06), and the
-  return tag itself (-53 ps after the top's clock tree).
-- Narrow the slice tree (about 80 ps against the plan's 35 ps), then run
-  flat timing and the insertion and skew check on a routed top.
+- Feed the strips: the M3 pair along each strip is fed only from the
+  channel and band rails, and the strip beside slice 7 only from below
+  (r13). The M7 pairs that r09 had in the strips dropped 0.37% but their
+  pads blocked the M6 tracks of the port bits. The next slice puts its
+  return and release pins on M6 tracks clear of the top's rail rows, so
+  that the M7 pairs can return to the strips.
+- Keep the three drain-command nets of slice 0 out of the slice's M6 straps
+  (r13).
+- Meet the return tag (-29.5 ps) and hold at the return ports in flat
+  timing (-26.9 ps at FF), and the pick budget (R7, r06).
+- Narrow the slice tree (76.5 ps at SS against the plan's 35 ps), which with
+  the slice pins 38.8 ps apart gives the 115.5 ps skew.
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Main clock 850 MHz at SS with OCV, setup | slice +131.3 ps routed and extracted; top -53.1 ps after its clock tree (return tag to the bank decision), placement-estimated wires | r07, r08 | slice met; top open |
-| Hold at FF | slice +4.3 ps at sign-off; top met after its clock tree (estimated) | r07, r08 | slice met; top not routed |
-| Release pick within 880 ps (R7) | 990 ps from the arrival bits, 1,115 ps through the drained-slot bypass; a registered design reached 821 ps but broke the return tag and was not taken | r05, r06 | open |
-| Insertion delay at most 595 ps, skew 100 ps | not measured over every sink; estimated up to about 590 ps, slice tree spread about 80 ps at SS | r07, r08 | open |
-| Slice clock pins within 50 ps at SS and FF (R10) | 14.5 ps at SS, 30.9 ps at FF (estimated wires) | r08 | met so far |
-| SLVT at most 32% of cells | slice 0.42%, top 9.73%, block 1.44% | r07, r08 | met |
-| Partition utilization 53%, channels at most 12 um | 53.5% routed; channels 9.97 to 10.04 um | r07 | met |
-| Spares at least 3% of cell area, within 30 um | slice 3.44%, 22.8 um (routed); top 3.33%, 22.7 um (clock tree) | r07, r08 | met |
-| Static IR drop 3% (1.5% a level) | slice 0.89% at 38.3 mW; top not run | r07 | slice met; top open |
-| Scan shift through every chain | 35 chains pass (slice final netlist in the top's clock-tree netlist) | r07 | final top netlist open |
+| Main clock 850 MHz at SS with OCV, setup | slice +131.3 ps; top -29.5 ps (return tag to the bank decision); flat -51.5 ps | r09, r13 | slice met; top open |
+| Hold at FF | slice +4.3 ps; top -2.0 ps on two return ports; flat -26.9 ps on the return data ports | r09, r13 | slice met; top open |
+| Release pick within 880 ps (R7) | 990 ps from the arrival bits, 1,115 ps through the drained-slot bypass, not measured again since | r05, r06 | open |
+| Insertion delay at most 595 ps, skew 100 ps | insertion at most 584.8 ps (SS), 451.0 ps (TT), 381.7 ps (FF); skew 115.5, 85.9 and 85.2 ps | r13 | insertion met; skew open at SS |
+| Slice clock pins within 50 ps at SS and FF (R10) | 38.8 ps at SS, 45.9 ps at FF (extracted) | r13 | met |
+| SLVT at most 32% of cells | slice 0.43%, top 10.19%, block 1.52% | r13 | met |
+| Partition utilization 53%, channels at most 12 um | 53.5% routed; channels 9.97 to 10.04 um | r13 | met |
+| Spares at least 3% of cell area, within 30 um | slice 3.44%, 22.8 um; top 3.27%, 22.7 um (routed) | r13 | met |
+| Static IR drop 3% (1.5% a level) | slice 0.89% at 38.3 mW; top 14.6% at 315 mW (r09's grid: 0.37%) | r09, r13 | slice met; top open |
+| Scan shift through every chain | 35 chains pass on the final netlists of both levels | r13 | met |
 | Sustained release rate, four entries | 942 per 1000 cycles (at least 850) | r03 | met |
 | Sustained release rate, two entries | 945 per 1000 cycles (at least 800) | r03 | met |
 | Uncontended return to release | 6 cycles (at most 9) | r03 | met |
 | Satisfied wait to wake | 1 to 2 cycles (at most 4) | r03 | met |
 | Coverage of lines and branches | 100% and 100% (490 lines, 144 branches), in continuous integration | r03 | met |
 | Cells per slice, planned 20,000 | 17,041 at synthesis | r07 | |
-| Cells at the top, planned 12,000 | 16,477 at synthesis | r05 | over plan, inside the lock's ceiling of 24,000 |
+| Cells at the top, planned 12,000 | 16,395 at synthesis | r10 | over plan, inside the lock's ceiling of 24,000 |
 
 ## Own checks
 
