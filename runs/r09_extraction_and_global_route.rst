@@ -89,3 +89,60 @@ pair therefore sits at the row ends.
 The stage's last command failed after the database was written, because
 the script had been edited while the run read it. The database is complete,
 and the later stages were run on it.
+
+Slice ECO
+---------
+
+The four slew pins of r07 were first repaired with buffers (``repair_design
+-slew_margin 5`` on the extracted wires, 5 buffers in 3 nets) and the seven
+touched nets routed again. In a fresh session the detailed router took the
+whole slice through its first iteration again and found 1,342 violations
+(M1 and M2 spacing), with about half an hour an iteration at 3 threads, so
+the run was stopped. The ECO stage now swaps threshold voltages only: the
+driver of each pin within 10 ps of the 320 ps limit moves to its SLVT twin,
+which keeps the cell's layout and every wire.
+
+.. code-block:: text
+
+   eco: 6 pins within 10 ps of the 320 ps slew limit
+   eco: _17380_ OAI21x1_ASAP7_75t_R to OAI21x1_ASAP7_75t_SL
+   eco: u_cbuf.entries\[1\].word\[268\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+   eco: 2 drivers moved to SLVT
+
+The slice's whole sign-off run then passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rob_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It passed again (28 checks, with its record) after the top's RTL change of
+r10, which the levels check of the top asks for.
+
+Top sign-off
+------------
+
+The routed top of r09 was given the ECO stage (20 drivers to SLVT for slew),
+its final stage, stream and a whole sign-off run. Before the run, the
+pending list still carried the rows of r08, so every check that passed was
+reported as a failed row:
+
+.. code-block:: text
+
+   OPEN  structure    fail unread_input: 4 unread inputs ... cfg_wdata[26], cfg_wdata[27], cfg_wdata[28], cfg_wdata[29]
+   OPEN  crossings    fail unlisted/func: 1284 crossings with no [[crossing]] entry
+   OPEN  macros       fail lef/rob_slice: 12 differences from the LEF that the layout was made with
+   OPEN  routing      fail rules/Short/M6: 5 ... VDD and net8738 at 48.784 114.506 um
+   OPEN  slack        fail setup/func/SS: -0.062573 ns, ret_slot[1] to cmd_drain_slot[2]$_DFF_P_/D
+                      fail hold/func/SS: -0.023316 ns, u_slice3/sts_double to error_double$_SDFF_PN0_/D
+                      fail output_hold/func/SS: -0.017341 ns, u_slice2/rel_data[202] to rel_data[714]
+   FAIL  ir           fail pending/*: nothing fails under the pending row bluegill_rob:ir   (drop 0.373%)
+   FAIL  drc          fail pending/*: nothing fails under the pending row bluegill_rob:drc
+   SIGNOFF FAIL bluegill_rob (not signed off): 10 passed; failed: gatesim, equiv, rtl, placement, grid, antenna, power, ir, drc, corners, parasitics, clocks, electrical; open: structure, crossings, macros, routing, lvs, slack, levels, record
+
+The bits 29:26 of the register write data fall on no field (INJECT leaves
+them reserved) and are now listed as unread inputs with that reason. The
+register port's handshake, its held data and the two resets are listed as
+crossings. The abstract difference and the hold misses led to r12 and r13.
+Flat timing of this layout (``scripts/flat_timing.sh``) gave an insertion
+delay of at most 561.8 ps at SS and a skew of 118.3 ps over every sink, with
+the slice pins 41.7 ps apart and each slice tree spreading 76.5 ps.
