@@ -116,8 +116,9 @@ All six lie where three top nets reach drain-command pins of slice 0 with an
 M6 pad about 4 um inside the slice, on the slice's own M6 supply straps.
 
 The top's whole sign-off run (``signoff run signoff/bluegill_rob.toml
---record``) passed 24 checks, the deck among them (0 violations beyond the
-rules that stock blocks break), and left these open:
+--record``) passed 25 checks, the deck among them (0 violations beyond the
+rules that stock blocks break), failed the IR drop, which had no pending row
+yet, and left three open:
 
 .. code-block:: text
 
@@ -126,6 +127,12 @@ rules that stock blocks break), and left these open:
    OPEN  routing   fail rules/Short/M6: 6 ... VDD and net9181 at 77.008 119.888 um
    OPEN  lvs       fail shorts: 2 shorts: VDD to net9181, VSS to net8940 to net9193
    FAIL  ir        fail drop/VDD: 14.56 % (at most 1.5), 102 mV at output7867 (163.323, 1075.14)
+
+With the IR row added, a second whole run (``make signoff-top``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bluegill_rob (not signed off): 26 passed; open: routing, ir, lvs, slack; not applicable: frozen, antenna, rebuilt, faults
 
 The drop sits at the north end of the east strip beside slice 7. Each
 strip's M3 pair (two 0.09 um straps) is fed only at its ends, by the channel

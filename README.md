@@ -21,8 +21,8 @@ notes and the design-review table. Run records are in `runs/`.
 
 The design is **not signed off**. The slice signs off: its whole run gives
 SIGNOFF PASS (28 checks, run r09). The top is routed, streamed and run
-through the whole sign-off (run r13), which passes 24 of its checks and
-leaves four open: setup on the return tag (-29.5 ps at SS) and 2 ps of hold
+through the whole sign-off (run r13), which gives SIGNOFF OPEN: 26 checks
+pass and four stay open: setup on the return tag (-29.5 ps at SS) and 2 ps of hold
 on two return ports, three M6 shorts where top nets reach slice 0's drain
 command pins, the same shorts in the stream, and static IR drop (14.6% at
 the north end of the east strip, against 1.5%). Flat timing of the whole
