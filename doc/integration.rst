@@ -139,8 +139,8 @@ Power
 -----
 
 The block is fed over its 17 pairs of M7 straps, which run north and south
-over the full height of the macro, between x = 3.24 and 160.38 um. Connect
-the chip grid to every M7 strap of both supplies. The
+over the whole macro. Connect the chip grid to every M7 strap of both
+supplies. The
 static IR-drop budget of the block is 3% of the supply per rail, measured
 from its M7 straps, of which 1.5% is used in the top and 1.5% in each slice.
 Your grid's drop to the straps comes on top of this. The block's IR figures

@@ -631,13 +631,12 @@ Power
 Each slice has M1 and M2 rails on every row, M5 straps over its macros and
 logic that join the rails to the macros' M4 supply stripes, and M6 straps
 that are its supply pins. The top has the same low grid in the band, the
-channels and the strips, and M7 straps over the slices that join the
-slices' M6 straps. No M7 strap lies over a strip, because its via stack onto
-every rail would block the M6 tracks on which the return and release bits
-cross the strip. Each strip has an M3 pair instead, which joins the strip
-rows' rails and is fed by the channel and band rails at their ends. The
-block is fed over its M7 straps, so each level stops at the routing layer
-that the floorplan gives it.
+channels and the strips, and M7 straps over the whole die that join the
+slices' M6 straps. One M7 pair runs in the middle of each strip, because
+the strip rows have no other way up. Its via stack onto every rail takes
+some of the M6 tracks on which the return and release bits cross the strip,
+and the router works around them. The block is fed over its M7 straps, so
+each level stops at the routing layer that the floorplan gives it.
 
 The static IR drop of each rail is limited to 3% of the supply. The drops of
 the two levels add, so the budget is split 1.5% for the top, from the M7

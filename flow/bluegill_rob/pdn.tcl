@@ -11,10 +11,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Space the M7 pairs evenly over the slices' M6 supply straps, clear of the
-# 2.16 um strips. A pair in a strip drops a via stack onto every rail, and
-# its pads on M3 to M6 then block more than half of the M6 tracks on which
-# the return and release bits cross the strip to their slice pins.
+# Space the M7 pairs so that one pair sits in the middle of each 2.16 um
+# strip, 16 pitches apart, since the strip rows have no other way up. Their
+# via stacks block some of the M6 tracks on which the port bits cross the
+# strips, which the detailed router works around. M3 pairs fed only at the
+# strip ends were tried instead and dropped 14.6% (r13).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
@@ -22,24 +23,9 @@ set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set strip_width 2.16
 set strap_width 0.288
 set strap_spacing 0.384
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set first_pair [expr {$strip_width + 1.08}]
-set last_pair [expr {$die_width - $strip_width - 1.08 - $pair_width}]
-set strap_pitch [expr {($last_pair - $first_pair) / 16}]
-set strap_offset [expr {$first_pair - $core_left}]
-puts [format "flow: M7 pairs every %.3f um from %.3f um" $strap_pitch $first_pair]
-
-# Give each strip an M3 pair of its own along the die edge, which joins the
-# strip rows' rails and takes its supply from the channel and band rails at
-# their ends. The legalizer keeps cells off the sites under an M3 strap, so
-# the pair sits at the row ends and leaves one run of sites for a scan flop.
-set strip_strap_width 0.09
-set strip_strap_spacing 0.09
-set strip_pair_width [expr {2 * $strip_strap_width + $strip_strap_spacing}]
-set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
-set strip_offset 0
-set strip_pitch [expr {$core_width - $strip_pair_width}]
-puts [format "flow: M3 pairs in the strips at %.3f and %.3f um" $core_left [expr {$core_left + $strip_pitch}]]
+set strap_pitch [expr {($die_width - $strip_width) / 16}]
+set strap_offset [expr {($strip_width - $strap_width - $strap_spacing) / 2 - $core_left}]
+puts [format "flow: M7 pairs every %.3f um from %.3f um" $strap_pitch $strap_offset]
 
 # Rails on M1 and M2 in the rows of the band, channels and strips, and M7
 # straps over the whole die as the block's supply pins. No strap goes above
@@ -47,12 +33,9 @@ puts [format "flow: M3 pairs in the strips at %.3f and %.3f um" $core_left [expr
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M3 -width $strip_strap_width -spacing $strip_strap_spacing \
-  -pitch $strip_pitch -offset $strip_offset
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M3}
 
 # Space the V6 cuts 80 nm apart in every via array, because pdngen's own
 # 34 nm gap breaks the deck's 45 nm V6 spacing
