@@ -138,6 +138,16 @@ estimate.
      - 0 (sign-off deck)
      - IR drop 14.6%, skew 115.5 ps at SS (flat), slice pins within 38.8 ps
 
+   * - r14
+     - bluegill_rob
+     - routed, streamed, whole sign-off run
+     - -29.3
+     - -1,989
+     - -8.7 ps
+     - 0; 1 router violation
+     - 0 (sign-off deck)
+     - IR within 1.5%, skew 96.8 ps and insertion 594.5 ps at SS (flat), slice pins within 20.2 ps
+
 Records
 -------
 

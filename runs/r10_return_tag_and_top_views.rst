@@ -187,3 +187,58 @@ is the slice tree's 76.5 ps at SS plus the 38.8 ps between slice pins.
    * - Insertion at SS (flat)
      - 561.8 ps
      - 584.8 ps
+
+r14: the M7 pairs back in the strips
+------------------------------------
+
+r14 is r13 with r09's strip supplies: an M7 pair in the middle of each
+strip, with its via stack onto every rail. The router started from 9,564
+violations, stayed near 2,550 from its 4th to its 15th iteration as in
+r09, and ended with one:
+
+.. code-block:: text
+
+   9564 4270 3905 2839 2754 ... 2535 2523 2080 1908 1941 1830 1797 17 14 ... 4 4 2 2 2 4 4 4 2 1 1 1
+   violation type: Short   srcs: inst:u_slice0 net:net9181   on Layer M6
+
+The ECO moved 8 drivers to SLVT for slew and 27 clock buffers to slower
+threshold voltages, which brought the slice pins from 45.0 to 20.1 ps apart
+at SS (60.0 to 42.7 ps at FF). Flat timing then met the skew over every
+sink at every corner, and the insertion delay with 0.5 ps to spare:
+
+.. code-block:: text
+
+   flat_timing: PASS SS insertion_max 594.5 ps (limit 595)
+   flat_timing: PASS SS skew 96.8 ps (limit 100)
+   flat_timing: PASS TT skew 85.0 ps (limit 100)
+   flat_timing: PASS FF skew 86.2 ps (limit 100)
+   flat_timing: FAIL SS setup_wns -68.3 ps
+   flat_timing: FAIL FF hold_wns -22.2 ps
+
+The later slice pins cost the return data ports hold: the top's sign-off
+run reads 8.7 ps of hold at FF on 296 of them, against 2.0 ps on two in
+r13. The first whole run still carried the IR and LVS rows of r13, which
+passed (drop 0.40% on VDD, 0.35% on VSS), so the run was stopped before its
+deck and started again with them removed:
+
+.. code-block:: text
+
+   OPEN  slack     fail setup/func/SS: -0.029301 ns (at least 0), ret_slot[0] to u_cmd.g_slice[4].acc_inject$_SDFF_PN0_/D; 118 of 7930 endpoints miss
+                   fail hold/func/FF: -0.00873 ns (at least 0), ret_data[177] to u_slice0/ret_data[177]; 296 of 7926 endpoints miss
+   OPEN  routing   fail rules/Short/M6: 1 ... inst:u_slice0 and net9181 at 77.008 114.000 um
+   SIGNOFF OPEN bluegill_rob (not signed off): 28 passed; open: routing, slack; not applicable: frozen, antenna, rebuilt, faults
+
+The layout of this revision is r14. Its figures lie within the record's
+tolerance of r13's, which ``runs/signoff.csv`` holds.
+
+Flat timing also shows why its setup miss is larger than the top's own. In
+context the slice sinks average 544.2 ps at SS and the band's registers
+508.2 ps. The slice pins average about 276 ps, so the slices' trees take
+about 268 ps in context against the 215.9 ps that their view records. The
+port budgets count from the block's mean, 34 ps after the band, which the
+top's own run cannot see, since it times the slices by their views.
+
+.. code-block:: text
+
+   flat latency at SS:  top 2608 sinks, mean 508.2 ps (503.1 to 513.8)
+                        slices 35832 sinks, mean 544.2 ps (497.7 to 594.5)

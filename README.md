@@ -21,15 +21,14 @@ notes and the design-review table. Run records are in `runs/`.
 
 The design is **not signed off**. The slice signs off: its whole run gives
 SIGNOFF PASS (28 checks, run r09). The top is routed, streamed and run
-through the whole sign-off (run r13), which gives SIGNOFF OPEN: 26 checks
-pass and four stay open: setup on the return tag (-29.5 ps at SS) and 2 ps of hold
-on two return ports, three M6 shorts where top nets reach slice 0's drain
-command pins, the same shorts in the stream, and static IR drop (14.6% at
-the north end of the east strip, against 1.5%). Flat timing of the whole
-hierarchy misses setup by 51.5 ps at SS and hold by 26.9 ps at FF on the
-return data ports, and the skew over every sink is 115.5 ps at SS against
-100. `signoff/pending` lists every miss with its figure, and `runs/` holds
-the records.
+through the whole sign-off (run r14), which gives SIGNOFF OPEN: 28 checks
+pass and two stay open: setup on the return tag (-29.3 ps at SS) with 8.7 ps of hold
+at FF on the return data ports, and one router violation where the net to a
+drain-command pin of slice 0 jogs on M6 inside the slice. Flat timing of
+the whole hierarchy misses setup by 68.3 ps at SS and hold by 22.2 ps at FF;
+its insertion delay (594.5 ps) and skew over every sink (96.8 ps) meet
+their limits. `signoff/pending` lists every miss with its figure, and
+`runs/` holds the records.
 
 The RTL was frozen at commit `3f173b4`. One change followed, with its
 reason from a report: the bank decision is formed for both outcomes of the
@@ -38,36 +37,34 @@ from -61.8 ps to -35.0 ps after global routing. The outline that 53% slice
 utilization gives is derived in the specification (Floorplan, Outline at RTL
 freeze): the slice is 159.30 by 123.66 um (19,699 um2) and the die 163.62 by
 1,077.84 um (176,356 um2). The layout figures below come from the flow of
-commit `0c277ca`. SRAM timing rests on typical-only views with a 10%
-derate, so figures through the SRAMs are estimates.
+commit `6b99a99`. SRAM timing rests on typical-only
+views with a 10% derate, so figures through the SRAMs are estimates.
 
 Open work, in the order that unblocks most:
 
-- Feed the strips: the M3 pair along each strip is fed only from the
-  channel and band rails, and the strip beside slice 7 only from below
-  (r13). The M7 pairs that r09 had in the strips dropped 0.37% but their
-  pads blocked the M6 tracks of the port bits. The next slice puts its
-  return and release pins on M6 tracks clear of the top's rail rows, so
-  that the M7 pairs can return to the strips.
-- Keep the three drain-command nets of slice 0 out of the slice's M6 straps
-  (r13).
-- Meet the return tag (-29.5 ps) and hold at the return ports in flat
-  timing (-26.9 ps at FF), and the pick budget (R7, r06).
-- Narrow the slice tree (76.5 ps at SS against the plan's 35 ps), which with
-  the slice pins 38.8 ps apart gives the 115.5 ps skew.
+- Meet the return tag (-29.3 ps) and hold at the return ports (-8.7 ps at
+  FF at the top, -22.2 ps in flat timing), and the pick budget (R7, r06).
+  The top ECO's clock-pin matching delays the slice pins by up to 30 ps,
+  which took the skew over every sink under 100 ps but costs the return
+  ports that much hold.
+- Keep the net to slice 0's drain-command pin out of the slice's M6 (r14).
+- Narrow the slice tree (76.5 ps at SS against the plan's 35 ps), and
+  balance the band to the slice sinks as flat timing sees them: in context
+  they average 544.2 ps at SS against the band's 508.2 ps, about 50 ps more
+  latency inside the slice than its view records.
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Main clock 850 MHz at SS with OCV, setup | slice +131.3 ps; top -29.5 ps (return tag to the bank decision); flat -51.5 ps | r09, r13 | slice met; top open |
-| Hold at FF | slice +4.3 ps; top -2.0 ps on two return ports; flat -26.9 ps on the return data ports | r09, r13 | slice met; top open |
+| Main clock 850 MHz at SS with OCV, setup | slice +131.3 ps; top -29.3 ps (return tag to the bank decision); flat -68.3 ps | r09, r14 | slice met; top open |
+| Hold at FF | slice +4.3 ps; top -8.7 ps on 296 return data ports; flat -22.2 ps | r09, r14 | slice met; top open |
 | Release pick within 880 ps (R7) | 990 ps from the arrival bits, 1,115 ps through the drained-slot bypass, not measured again since | r05, r06 | open |
-| Insertion delay at most 595 ps, skew 100 ps | insertion at most 584.8 ps (SS), 451.0 ps (TT), 381.7 ps (FF); skew 115.5, 85.9 and 85.2 ps | r13 | insertion met; skew open at SS |
-| Slice clock pins within 50 ps at SS and FF (R10) | 38.8 ps at SS, 45.9 ps at FF (extracted) | r13 | met |
-| SLVT at most 32% of cells | slice 0.43%, top 10.19%, block 1.52% | r13 | met |
-| Partition utilization 53%, channels at most 12 um | 53.5% routed; channels 9.97 to 10.04 um | r13 | met |
-| Spares at least 3% of cell area, within 30 um | slice 3.44%, 22.8 um; top 3.27%, 22.7 um (routed) | r13 | met |
-| Static IR drop 3% (1.5% a level) | slice 0.89% at 38.3 mW; top 14.6% at 315 mW (r09's grid: 0.37%) | r09, r13 | slice met; top open |
-| Scan shift through every chain | 35 chains pass on the final netlists of both levels | r13 | met |
+| Insertion delay at most 595 ps, skew 100 ps | insertion at most 594.5 ps (SS), 458.2 ps (TT), 387.7 ps (FF); skew 96.8, 85.0 and 86.2 ps | r14 | met |
+| Slice clock pins within 50 ps at SS and FF (R10) | 20.2 ps at SS, 44.3 ps at FF (extracted) | r14 | met |
+| SLVT at most 32% of cells | slice 0.43%, top 10.2%, block 1.5% | r14 | met |
+| Partition utilization 53%, channels at most 12 um | 53.5% routed; channels 9.97 to 10.04 um | r14 | met |
+| Spares at least 3% of cell area, within 30 um | slice 3.44%, 22.8 um; top 3.27%, 22.7 um (routed) | r14 | met |
+| Static IR drop 3% (1.5% a level) | slice 0.89% at 38.3 mW; top 0.40% at 315 mW | r09, r14 | met |
+| Scan shift through every chain | 35 chains pass on the final netlists of both levels | r14 | met |
 | Sustained release rate, four entries | 942 per 1000 cycles (at least 850) | r03 | met |
 | Sustained release rate, two entries | 945 per 1000 cycles (at least 800) | r03 | met |
 | Uncontended return to release | 6 cycles (at most 9) | r03 | met |
