@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 TOP_CONFIG := signoff/bluegill_rob.toml
 SLICE_CONFIG := signoff/rob_slice.toml
 
-.PHONY: all check bench mutants coverage early model refcheck pictures entries2 fourstate clean \
+.PHONY: all check bench mutants coverage early model refcheck pictures entries entries4 entries2 fourstate clean \
   layout handoff signoff signoff-slice signoff-top own-checks
 
 all: check
@@ -43,9 +43,22 @@ pictures: $(SLICE_BUILD)/5_place.odb $(TOP_BUILD)/5_place.odb
 model:
 	$(MAKE) -f model/Makefile model
 
-# Sustained workload with two conflict-buffer entries
+# Every bench test at one conflict-buffer size, with the workload minimum
+entries4:
+	scripts/entries.sh 4 850
+
 entries2:
-	scripts/entries2.sh
+	scripts/entries.sh 2 800
+
+# Every accepted size; each one runs, and the target fails at the end
+entries:
+	@status=0; \
+	scripts/entries.sh 2 800 || status=1; \
+	scripts/entries.sh 3 || status=1; \
+	scripts/entries.sh 4 850 || status=1; \
+	scripts/entries.sh 5 || status=1; \
+	scripts/entries.sh 6 || status=1; \
+	exit $$status
 
 # Four-state reset simulation
 fourstate:
@@ -97,6 +110,8 @@ own-checks:
 	  --top-map $(HANDOFF)/bluegill_rob/bluegill_rob_spares.csv || status=1; \
 	scripts/flat_timing.sh || status=1; \
 	scripts/fourstate.sh || status=1; \
+	scripts/entries.sh 4 850 || status=1; \
+	scripts/entries.sh 2 800 || status=1; \
 	exit $$status
 
 clean:

@@ -352,7 +352,7 @@ priority is: a release read, then the write of a beat accepted two edges
 earlier, then the drain of one conflict-buffer entry. A beat whose bank is
 being read at its write edge is put in a conflict-buffer entry, and is
 written later at an edge at which its bank is free. Each slice has
-``CB_ENTRIES`` entries (4 in this revision); all slices keep the same
+``CB_ENTRIES`` entries (6 in this revision); all slices keep the same
 entries in lockstep.
 
 The decisions for bank edge n+2 are made at edge n, from the tag of the
@@ -461,7 +461,7 @@ ignores writes. Fields that are not listed read 0.
    * - 0x00
      - ID
      - RO
-     - 0xB10B04A0
+     - 0xB10B06A0
      - [31:16] part number 0xB10B, [15:8] conflict-buffer entries, [7:0]
        revision (0xA0 for revision A0, 0xA1 for A1)
    * - 0x01

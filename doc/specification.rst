@@ -892,20 +892,44 @@ reason beside each delay.
 Sizing parameter
 ----------------
 
-``CB_ENTRIES`` sets the conflict-buffer entries of every slice. It is 4 in
+``CB_ENTRIES`` sets the conflict-buffer entries of every slice. It is 6 in
 this revision, and any value from 2 to 6 must build and pass. ``ENTRY_BITS``
-follows from it in ``rob_pkg``, and ID[15:8] reports it.
+follows from it in ``rob_pkg`` and is 3 with six entries, so the entry codes 6
+and 7 never appear on a load or drain command. ID[15:8] reports the value.
 
 The sustained workload run must release at least 850 beats per 1,000 cycles
-with four entries, and a build with two entries must reach 800. With banks
-spread evenly, a beat meets the read of its bank at about one edge in four,
-and a buffered entry finds its bank free of both the read and the direct
-write at about 9 edges in 16. An entry is then held for about 2.8 decision
-edges, one edge before it can drain and about 1.8 waiting, which keeps the
-mean occupancy near 0.7 entries. Four entries leave a wide margin. Two are
-the fewest that let the buffer take a new beat while an older one waits for
-its bank. The release rate also depends on how often no wave's oldest slot
-has returned, which the workload's memory latencies decide.
+with four entries, and a build with two entries must reach 800. The workload
+run itself fails below 850 with four or more entries and below 800 with
+fewer. With banks spread evenly, a beat meets the read of its bank at about
+one edge in four, and a buffered entry finds its bank free of both the read
+and the direct write at about 9 edges in 16. An entry is then held for about
+2.8 decision edges, one edge before it can drain and about 1.8 waiting, which
+keeps the mean occupancy near 0.7 entries. Four entries leave a wide margin.
+Two are the fewest that let the buffer take a new beat while an older one
+waits for its bank. The release rate also depends on how often no wave's
+oldest slot has returned, which the workload's memory latencies decide.
+
+The minimum figures are measured on copies of the RTL with ``CB_ENTRIES`` set
+to the size under test. Each copy runs every testbench test and the workload.
+
+.. list-table:: Make targets for the sizing parameter
+   :header-rows: 1
+
+   * - Target
+     - Sizes built
+     - Workload minimum
+   * - ``make entries4``
+     - 4
+     - 850
+   * - ``make entries2``
+     - 2
+     - 800
+   * - ``make entries``
+     - 2, 3, 4, 5 and 6
+     - 850 at four entries and 800 at two
+
+Continuous integration runs ``make entries``, and ``make own-checks`` runs
+the four- and two-entry builds.
 
 Protocol models
 ---------------

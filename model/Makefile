@@ -50,15 +50,16 @@ $(BUILD_DIR)/%.run: $(BUILD_DIR)/% FORCE
 	  if [ $$status -ne 0 ]; then echo "model: $* FAILED (exit $$status), trace in $(BUILD_DIR)/$*.log"; exit 1; fi
 	@echo "model: $* passed"
 
-# Reference model on its own traces: the first must pass and the second must be rejected
+# Reference model on its own traces: the first must pass and the second must
+# be rejected. Both were recorded from a build with four entries.
 CASES_DIR := $(abspath $(MODEL_DIR)/../tests/cases)
 
 .PHONY: ref
 ref:
 	@echo "ref: checking a trace that must pass"
-	@python3 $(MODEL_DIR)/rob_ref.py $(CASES_DIR)/rob_ref_basic.trace
+	@python3 $(MODEL_DIR)/rob_ref.py --entries 4 $(CASES_DIR)/rob_ref_basic.trace
 	@echo "ref: checking a trace with one wrong output, which must be rejected"
-	@python3 $(MODEL_DIR)/rob_ref.py $(CASES_DIR)/rob_ref_wrong_error.trace; status=$$?; \
+	@python3 $(MODEL_DIR)/rob_ref.py --entries 4 $(CASES_DIR)/rob_ref_wrong_error.trace; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "ref: FAILED, the wrong trace gave exit $$status instead of 1"; exit 1; fi
 	@echo "ref: both traces gave the expected result"
 

@@ -2,8 +2,10 @@
 # Bluegill-ROB reference model
 
 import argparse
+import re
 import sys
 from collections import deque, namedtuple
+from pathlib import Path
 
 WAVES = 32
 SLOTS = 8
@@ -801,10 +803,29 @@ class Checker:
             print("rob_ref: stopped after %d problems" % self.args.max_errors)
 
 
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "rob_pkg.sv"
+
+
+def package_entries(path):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise TraceError("cannot read CB_ENTRIES from %s: %s" % (path, error.strerror))
+    values = re.findall(r"^\s*localparam\s+(?:int\s+(?:unsigned\s+)?)?CB_ENTRIES\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if not values:
+        raise TraceError("cannot read CB_ENTRIES from %s: no line sets it to a plain integer" % path)
+    if len(values) > 1:
+        raise TraceError("cannot read CB_ENTRIES from %s: %d lines set it" % (path, len(values)))
+    return int(values[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a Bluegill-ROB bench trace against the reference model.")
     parser.add_argument("trace")
-    parser.add_argument("--entries", type=int, default=4, help="conflict-buffer entries per slice (CB_ENTRIES)")
+    parser.add_argument("--entries", type=int,
+                        help="conflict-buffer entries per slice, instead of CB_ENTRIES of the package")
+    parser.add_argument("--package", type=Path, default=PACKAGE,
+                        help="package that sets CB_ENTRIES (default: rtl/rob_pkg.sv of this checkout)")
     parser.add_argument("--cfg-window", type=int, default=48,
                         help="clk edges before a CFG line in which its request may have executed")
     parser.add_argument("--reset-grace", type=int, default=4,
@@ -812,7 +833,21 @@ def main():
     parser.add_argument("--max-errors", type=int, default=10)
     args = parser.parse_args()
 
-    print("rob_ref: checking %s with %d conflict-buffer entries" % (args.trace, args.entries))
+    # Take the entry count from the package unless it is given
+    if args.entries is None:
+        try:
+            args.entries = package_entries(args.package)
+        except TraceError as error:
+            print("rob_ref: FAIL: %s" % error)
+            return 2
+        source = "from %s" % args.package
+    else:
+        source = "from --entries"
+    if args.entries < 1:
+        print("rob_ref: FAIL: %d conflict-buffer entries" % args.entries)
+        return 2
+
+    print("rob_ref: checking %s with %d conflict-buffer entries (%s)" % (args.trace, args.entries, source))
     try:
         edges = parse_trace(args.trace)
         checker = Checker(args)

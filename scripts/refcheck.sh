@@ -13,7 +13,7 @@ sources=(rtl/rob_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/rob_pkg.sv ] || sources+=("$file")
 done
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module bluegill_rob_tb -Mdir "$work/obj" -o bench "${sources[@]}" tb/models/*.sv \
     tb/rob_ref_pkg.sv tb/bluegill_rob_tb.sv > "$work/build.log" 2>&1; then
   grep -E "%Error" "$work/build.log" | head -20
@@ -32,11 +32,17 @@ for test in $tests; do
     continue
   fi
   grep "^TR " "$work/$test.log" > "$work/$test.trace"
-  if python3 model/rob_ref.py "$work/$test.trace" > "$work/$test.check" 2>&1; then
+  python3 model/rob_ref.py "$work/$test.trace" > "$work/$test.check" 2>&1
+  status=$?
+  if [ $status -eq 0 ]; then
     echo "refcheck: $test: $(tail -1 "$work/$test.check")"
-  else
+  elif [ $status -eq 1 ]; then
     tail -5 "$work/$test.check"
     echo "refcheck: FAIL, the model disagrees with the $test trace"
+    failed=1
+  else
+    tail -5 "$work/$test.check"
+    echo "refcheck: FAIL, the model could not check the $test trace (exit $status)"
     failed=1
   fi
 done

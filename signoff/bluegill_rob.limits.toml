@@ -79,7 +79,13 @@ top_supply_layer = "M7"
 [limits]
 ir_drop_pct = 1.5
 
-# Sustained workload with four conflict-buffer entries: 0.85 beats per cycle
+# Sustained workload: at least 0.85 beats released per cycle
 [[goal]]
 figure = "bench_releases_per_kcycle"
 min = 850
+
+# Outline at RTL freeze: eight slices at 53% utilization with six
+# conflict-buffer entries, six channels and the band, rounded up by 1%
+[[goal]]
+figure = "die_area_um2"
+max = 184500
