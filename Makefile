@@ -65,7 +65,9 @@ fourstate:
 	scripts/fourstate.sh
 
 # Both levels from the netlists to GDS
-layout: $(SLICE_BUILD)/8_final.gds $(TOP_BUILD)/8_final.gds
+# Restamp before make reads the date of any stage. .WAIT keeps this order
+# under -j, and an order-only prerequisite would not, since make takes those last.
+layout: restamp .WAIT $(SLICE_BUILD)/8_final.gds $(TOP_BUILD)/8_final.gds
 
 # Hand-off views of every level
 HANDOFF := build/handoff
@@ -87,7 +89,7 @@ handoff: layout $(SLICE_LIBS) $(SLICE_LEF) $(TOP_LIBS)
 
 # Sign-off of every level, the slice first, then the project's own checks.
 # Every step runs; the target fails at the end if any of them failed.
-signoff: handoff
+signoff: restamp .WAIT handoff
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \

@@ -25,35 +25,45 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) flow/lib/synth.tcl flow/lib/asap7.tcl $(S
 	env BLOCK_DIR=$(SLICE_DIR) BUILD_DIR=$(SLICE_BUILD) RTL_FILES="$(SLICE_RTL)" \
 	  $(YOSYS) -q -l $(SLICE_BUILD)/1_synth.log -c flow/lib/synth.tcl
 	@grep 'cells$$' $(SLICE_BUILD)/synth_stat.rpt
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/1_synth.v $(SLICE_DIR)/floorplan.tcl $(SLICE_SDC) $(FLOW_LIB) $(SLICE_SETUP)
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/floorplan.tcl,2_floorplan)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_DIR)/pdn.tcl $(FLOW_LIB) $(SLICE_SETUP)
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/pdn.tcl,3_pdn)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/4_global_place.odb: $(SLICE_BUILD)/3_pdn.odb $(SLICE_DIR)/global_place.tcl $(SLICE_SDC) $(FLOW_LIB) $(SLICE_SETUP)
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/global_place.tcl,4_global_place)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_global_place.odb $(SLICE_DIR)/place.tcl $(SLICE_SDC) $(FLOW_LIB) $(SLICE_SETUP)
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/place.tcl,5_place)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/5_place.odb $(SLICE_DIR)/cts.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl $(SLICE_SETUP)
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/cts.tcl,6_cts)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_cts.odb $(SLICE_DIR)/route.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/route.tcl,7_route)
+	@python3 flow/lib/stamp.py record $@ $^
 
 # Extract the routed slice for its ECO, which mends what only the extracted
 # wires show
 $(SLICE_BUILD)/7_route.spef: $(SLICE_BUILD)/7_route.odb $(SLICE_DIR)/extract.tcl flow/lib/eco.tcl
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/extract.tcl,7_extract)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/7_eco.odb: $(SLICE_BUILD)/7_route.spef $(SLICE_DIR)/eco.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl flow/lib/eco.tcl
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/eco.tcl,7_eco)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_BUILD)/8_final.odb: $(SLICE_BUILD)/7_eco.odb $(SLICE_DIR)/final.tcl $(SLICE_SDC) $(FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(SLICE_DIR),$(SLICE_BUILD),$(SLICE_DIR)/final.tcl,8_final)
+	@python3 flow/lib/stamp.py record $@ $^
 
 # Cell and macro abstracts, and the cell layouts, of every threshold voltage
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -65,6 +75,7 @@ $(SLICE_BUILD)/8_final.gds: $(SLICE_BUILD)/8_final.odb flow/lib/stream.sh
 	flow/lib/stream.sh rob_slice $(SLICE_BUILD)/8_final.def $@ "$(CELL_LEFS) $(MACRO_LEFS)" "$(CELL_GDS)" \
 	  > $(SLICE_BUILD)/8_final.stream.log 2>&1 || { tail -20 $(SLICE_BUILD)/8_final.stream.log; exit 1; }
 	@grep -h '^stream:\|ERROR' $(SLICE_BUILD)/8_final.stream.log
+	@python3 flow/lib/stamp.py record $@ $^
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-cts slice-route slice-eco slice-final slice-gds
 slice-synth: $(SLICE_BUILD)/1_synth.v
@@ -78,6 +89,11 @@ slice-eco: $(SLICE_BUILD)/7_eco.odb
 slice-final: $(SLICE_BUILD)/8_final.odb
 slice-gds: $(SLICE_BUILD)/8_final.gds
 
+# Date every stage whose key still matches its inputs
+.PHONY: restamp
+restamp:
+	python3 flow/lib/stamp.py restamp
+
 # Hold the placed slice to its floorplan and scan targets
 slice-check: $(SLICE_BUILD)/5_place.odb
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py $(SLICE_DIR) $(SLICE_BUILD)/5_place.odb
@@ -89,6 +105,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) flow/lib/synth.tcl flow/lib/asap7.tcl $(TOP_S
 	env BLOCK_DIR=$(TOP_DIR) BUILD_DIR=$(TOP_BUILD) RTL_FILES="$(TOP_RTL)" \
 	  $(YOSYS) -q -l $(TOP_BUILD)/1_synth.log -c flow/lib/synth.tcl
 	@grep 'cells$$' $(TOP_BUILD)/synth_stat.rpt
+	@python3 flow/lib/stamp.py record $@ $^
 
 .PHONY: top-synth
 top-synth: $(TOP_BUILD)/1_synth.v

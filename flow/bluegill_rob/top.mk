@@ -23,42 +23,53 @@ $(VIEW_BUILD)/rob_slice_%.lib: $(SLICE_VIEW_DB) $(TOP_DIR)/abstract.tcl $(TOP_DI
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(TOP_DIR)/abstract.tcl > $(VIEW_BUILD)/abstract_$*.log 2>&1 \
 	  || { grep -h 'Error\|ERROR' $(VIEW_BUILD)/abstract_$*.log; exit 1; }
 	@grep -h '^flow:' $(VIEW_BUILD)/abstract_$*.log || true
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(SLICE_LEF): $(VIEW_BUILD)/rob_slice_SS.lib
 	@test -f $@ || { echo "flow: $@ was not written"; exit 1; }
+	@python3 flow/lib/stamp.py record $@ $^
 
 # Top stages
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/floorplan.tcl $(TOP_FLOW_LIB) $(TOP_SETUP)
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/floorplan.tcl,2_floorplan)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_DIR)/pdn.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/pdn.tcl,3_pdn)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_DIR)/place.tcl $(TOP_SDC) $(TOP_DIR)/spares.tcl $(TOP_FLOW_LIB)
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/place.tcl,5_place)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(SLICE_LIBS) $(TOP_DIR)/cts.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/cts.tcl,6_cts)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb $(TOP_DIR)/route.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/route.tcl,7_route)
+	@python3 flow/lib/stamp.py record $@ $^
 
 # Extract the routed top for its ECO, which times it with the routed
 # slice's views and repairs what they and the extracted wires show
 $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb $(TOP_DIR)/extract.tcl flow/lib/eco.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/extract.tcl,7_extract)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.spef $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/eco.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl flow/lib/eco.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/eco.tcl,7_eco)
+	@python3 flow/lib/stamp.py record $@ $^
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco.odb $(SLICE_LEF) $(SLICE_LIBS) $(TOP_DIR)/final.tcl $(TOP_SDC) $(TOP_FLOW_LIB) flow/lib/clock.tcl
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD),$(TOP_DIR)/final.tcl,8_final)
+	@python3 flow/lib/stamp.py record $@ $^
 
 # The stream takes the routed slice's own layout for each copy
 $(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb $(SLICE_BUILD)/8_final.gds flow/lib/stream.sh
 	flow/lib/stream.sh bluegill_rob $(TOP_BUILD)/8_final.def $@ "$(CELL_LEFS) $(SLICE_LEF)" "$(CELL_GDS) $(SLICE_BUILD)/8_final.gds" \
 	  > $(TOP_BUILD)/8_final.stream.log 2>&1 || { tail -20 $(TOP_BUILD)/8_final.stream.log; exit 1; }
 	@grep -h '^stream:\|ERROR' $(TOP_BUILD)/8_final.stream.log
+	@python3 flow/lib/stamp.py record $@ $^
 
 .PHONY: slice-abstract top-floorplan top-pdn top-place top-check top-early top-cts top-route top-eco top-final top-gds
 slice-abstract: $(SLICE_LEF) $(SLICE_LIBS)
@@ -87,6 +98,7 @@ $(TOP_BUILD)/bluegill_rob_%.lib: $(TOP_BUILD)/8_final.odb $(TOP_DIR)/views.tcl $
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(TOP_DIR)/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
 	  || { grep -h 'Error\|ERROR' $(TOP_BUILD)/views_$*.log; exit 1; }
 	@grep -h '^flow:' $(TOP_BUILD)/views_$*.log || true
+	@python3 flow/lib/stamp.py record $@ $^
 
 .PHONY: top-views
 top-views: $(TOP_LIBS)
