@@ -61,9 +61,9 @@ proc clock_leaf_nets {} {
 }
 
 # Hang each detached macro clock pin on a buffer of its own beside the pin,
-# driven from the net that feeds the nearest leaf buffer of the register
-# tree, so that the SRAMs see as many buffer levels as the registers and a
-# short leaf wire
+# driven from the nearest leaf net of the register tree. The SRAMs then see
+# one buffer level more than the registers of that leaf, which brings them
+# to the registers' latency once the early leaves are delayed.
 proc hang_macro_clocks {iterms buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -85,7 +85,7 @@ proc hang_macro_clocks {iterms buffer_master} {
         set best_distance $distance
       }
     }
-    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set parent $best
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
     set leaf [odb::dbNet_create $block clknet_macro_$index]
     $leaf setSigType CLOCK
@@ -122,10 +122,98 @@ proc load_clocked_stage {stage sdc} {
 # Repair hold in the functional mode and then in the shift mode. A scan link
 # runs straight from one flop to the next, so it gets only a small margin;
 # the functional paths keep a larger one for flat timing at the top.
-proc repair_hold_by_mode {enable_port functional_margin shift_margin} {
+proc repair_hold_by_mode {enable_port functional_margin shift_margin {buffer_percent 20}} {
   set_case_analysis 0 [get_ports $enable_port]
-  repair_timing -hold -hold_margin $functional_margin
+  repair_timing -hold -hold_margin $functional_margin -max_buffer_percent $buffer_percent
   set_case_analysis 1 [get_ports $enable_port]
-  repair_timing -hold -hold_margin $shift_margin
+  repair_timing -hold -hold_margin $shift_margin -max_buffer_percent $buffer_percent
   set_case_analysis 0 [get_ports $enable_port]
+}
+
+# Return the latest arrival (ps) at a set of clock sinks at the slow
+# corner. A clock gate that drives its registers directly stands for them.
+proc latest_arrival {pins} {
+  set latest 0
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set gated [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
+      set loads [get_pins -of_objects $gated -filter "direction == input"]
+      set latest [expr {max($latest, [latest_arrival $loads])}]
+    } else {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+# Group the register and SRAM clock pins by the net that drives them. The
+# registers of a clock gate without a tree are grouped through the gate's
+# own clock pin, so that they are delayed ahead of the gate.
+proc clock_sink_groups {} {
+  set groups [dict create]
+  set gates [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[string match ICG* [get_property $driver ref_name]]} {
+      dict set gates $driver 1
+    } else {
+      dict lappend groups $net $pin
+    }
+  }
+  foreach gate [dict keys $gates] {
+    set gate_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    dict lappend groups [get_nets -of_objects $gate_pin] $gate_pin
+  }
+  return $groups
+}
+
+# Delay early leaf nets of the tree, one buffer stage a pass, until each is
+# within the tolerance of the latest leaf. The latest sinks are left as they
+# are, so the insertion delay does not grow. A net with a single sink, such
+# as an SRAM clock pin on its own buffer, is left alone, because the buffer
+# insertion ignores the net there.
+proc balance_clock_leaves {master_name tolerance passes} {
+  set groups [clock_sink_groups]
+  set target 0
+  dict for {net pins} $groups {
+    set target [expr {max($target, [latest_arrival $pins])}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set delayed 0
+    dict for {net pins} $groups {
+      if {[llength $pins] < 2 || [latest_arrival $pins] > $target - $tolerance} continue
+      set x 0
+      set y 0
+      foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x / double($dbu)}]
+        set y [expr {$y + $inst_y / double($dbu)}]
+      }
+      set count [llength $pins]
+      insert_buffer -buffer_cell $master_name -net $net -load_pins $pins \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name clkdelay_$added -net_name clknet_delay_$added
+      dict set groups $net {}
+      dict set groups [get_nets -of_objects [lindex $pins 0]] $pins
+      incr added
+      incr delayed
+    }
+    set groups [dict filter $groups script {net pins} {expr {[llength $pins] > 0}}]
+    estimate_parasitics -placement
+    puts "clock: balancing pass $pass delayed $delayed leaf nets, target [format %.1f $target] ps"
+    if {$delayed == 0} break
+  }
+  set arrivals {}
+  dict for {net pins} $groups {
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts [format "clock: %d delay buffers, sinks from %.1f to %.1f ps" $added \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }

@@ -77,7 +77,7 @@ proc report_stage {stage} {
 
 # Return the centres of free tracks along a die edge between lower and upper,
 # keeping clear of the supply straps on that layer
-proc free_tracks {layer_name lower upper strap} {
+proc free_tracks {layer_name lower upper strap {grid_above {}}} {
   set tech [[ord::get_db] getTech]
   set layer [$tech findLayer $layer_name]
   set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -97,14 +97,18 @@ proc free_tracks {layer_name lower upper strap} {
       set phase [expr {$phase + [dict get $strap pitch]}]
     }
     if {$phase > -$clearance + [dict get $strap pitch] || $phase < $band + $clearance} continue
+    if {[llength $grid_above]} {
+      set above [expr {fmod($micron + [dict get $grid_above shift] - [dict get $grid_above offset], [dict get $grid_above pitch])}]
+      if {$above > 0.001 && $above < [dict get $grid_above pitch] - 0.001} continue
+    }
     lappend tracks $micron
   }
   return $tracks
 }
 
 # Place pins in the given order on evenly spread free tracks of one edge
-proc place_edge_pins {pins side layer_name lower upper strap} {
-  set tracks [free_tracks $layer_name $lower $upper $strap]
+proc place_edge_pins {pins side layer_name lower upper strap {grid_above {}}} {
+  set tracks [free_tracks $layer_name $lower $upper $strap $grid_above]
   set count [llength $pins]
   if {$count > [llength $tracks]} {
     error "flow: $count pins need more than the [llength $tracks] free $layer_name tracks on the $side edge"

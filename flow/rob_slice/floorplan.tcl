@@ -13,12 +13,12 @@ link_design $design
 apply_dont_use
 read_sdc flow/rob_slice/func.sdc
 
-# Make a core of 2,910 sites by 450 rows, four rows inside the die. The
+# Make a core of 3,014 sites by 450 rows, four rows inside the die. The
 # height stacks two banks and their side macros with three gaps of about
-# 1.8 um. The width gives 53% utilization once the placed cells have grown
-# by 15% through the tree, hold repair and routing.
+# 1.8 um. The width gives 53% utilization with the routed cells of six
+# conflict-buffer entries.
 set inset 1.08
-set core_width [expr {2910 * 0.054}]
+set core_width [expr {3014 * 0.054}]
 set core_height [expr {450 * 0.27}]
 set core [list $inset $inset [expr {$inset + $core_width}] [expr {$inset + $core_height}]]
 initialize_floorplan -site asap7sc7p5t \
@@ -125,9 +125,14 @@ set middle [expr {($logic_left + $logic_right) / 2}]
 set write_pins [concat [port_names scan_in*] [port_names scan_out*] scan_en \
   [port_names cmd_acc_*] [port_names cmd_inject_*] [port_names cmd_drain_*] rst_n]
 set read_pins [concat [port_names cmd_read_*] cmd_correct_enable [port_names sts_*]]
-place_edge_pins $write_pins south M5 $logic_left [expr {$middle - 1}] $strap_m5
-place_edge_pins $read_pins south M5 [expr {$middle + 1}] $logic_right $strap_m5
-place_edge_pins clk south M5 [expr {$middle - 0.5}] [expr {$middle + 0.5}] $strap_m5
+#
+# Keep these pins on the M5 tracks that lie under one of the top's M7
+# tracks, so that the top drops onto each pin by a straight via stack. A
+# stack between two M7 tracks needs an M6 jog inside the slice, which the
+# slice's own M6 blocks.
+place_edge_pins $write_pins south M5 $logic_left [expr {$middle - 1}] $strap_m5 $top_m7_grid
+place_edge_pins $read_pins south M5 [expr {$middle + 1}] $logic_right $strap_m5 $top_m7_grid
+place_edge_pins clk south M5 [expr {$middle - 0.5}] [expr {$middle + 0.5}] $strap_m5 $top_m7_grid
 
 # Every port must have a place
 foreach term [$block getBTerms] {

@@ -34,18 +34,27 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
 # leave 470 ps plus the east strip buffer and wire (about 40 ps) before the
 # edge, so 510 ps is reserved outside. Status bits cross up to 470 um to band
 # registers, 600 ps of wire and 30 ps of setup, so 630 ps is reserved.
+#
+# Return, command and reset inputs may change up to 35 ps before the slice's
+# mean clock at FF. In the top, a port's minimum delay counts from the top's
+# mean clock, derated early, while the slice's registers are clocked through
+# the slice pin, derated late, with no common path credited between them:
+# 5% of about 360 ps and 190 ps, or 28 ps. The slice pins may lie 10 ps
+# after the top's mean, and the strip buffer gives back at least 8 ps, which
+# leaves 30 ps, and 5 ps of margin is added.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set early_inputs -35
 
 # Return channel, west edge
 set_input_delay {*}$outside -max 630 [get_ports {ret_data[*] ret_mask[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {ret_data[*] ret_mask[*]}]
+set_input_delay {*}$outside -min $early_inputs [get_ports {ret_data[*] ret_mask[*]}]
 
 # Commands and reset from the central band
 set_input_delay {*}$outside -max 650 [get_ports cmd_*]
-set_input_delay {*}$outside -min 0 [get_ports cmd_*]
+set_input_delay {*}$outside -min $early_inputs [get_ports cmd_*]
 set_input_delay {*}$outside -max 150 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $early_inputs [get_ports rst_n]
 
 # Release channel, east edge
 set_output_delay {*}$outside -max 510 [get_ports {rel_data[*] rel_mask[*] rel_error}]

@@ -31,6 +31,10 @@ set min_clock_layer M4
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 
+# M7 tracks of the top over the command edge: the top places every slice
+# 2.16 um from its west edge and offsets its M7 tracks by 12 nm
+set top_m7_grid {shift 2.16 pitch 0.064 offset 0.012}
+
 # Taps and macro keep-outs
 set tap_distance 25
 set macro_halo 1.08
