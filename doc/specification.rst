@@ -382,21 +382,21 @@ side of the register port. ``clk_cfg`` (10 ns) is asynchronous to ``clk`` and
 stays in the band. In ``shift`` both clocks run at 10 ns.
 
 ``clk`` enters at the middle of the east edge and runs to a root buffer at
-the centre of the band. The root drives a north and a south trunk on M7,
-with one buffer in each channel that the trunk passes. Each slice's clock
-pin sits at the middle of its centre-facing edge and is driven by a tap
-buffer just outside that edge, fed from the trunk buffer of the channel or
-band that the pin faces. The root, trunk and tap buffers are SLVT
-(BUFx16f and BUFx12f), which keeps the slice pins early enough for the
-insertion cap. They are a few dozen cells against the SLVT limit.
-
-The legs to slices 0 and 7 are the longest, about 400 um. Each inner tap is
-padded, one stage at a time, until its pin is within half a stage of the
-latest pin at SS. A pad stage is a BUFx4 that sits 30 um west or east of the
-centre line, alternately, so that it drives about 60 um of wire. Padding
-with buffers alone matches the legs at one corner only, because the trunk's
-wire delay changes little between corners. The wire in each pad stage
-keeps the eight slice pins within 50 ps of each other at FF as well (R10).
+the centre of the band. From there every slice pin is reached through a leg
+of its own with the same buffers and the same length of wire, so that the
+eight pins track at every corner. Each half of the die has a channel buffer
+in the channel next to the band, fed by the root. It drives the four legs of
+its half, each of which has a second buffer and a tap buffer at the slice
+pin. The leg to the end slice runs straight up the centre line on M7, about
+270 um from the channel buffer. A leg to a nearer pin takes the missing
+length as a horizontal run out and back, with its second buffer placed west
+of the pin in a channel or at the band's edge. The tree builder's script
+then lengthens the run of any leg whose pin is more than 3 ps early at SS,
+4 um of wire each way a step. The legs then differ only in wire, which
+changes little between corners, and their buffers are alike, so a match at
+SS holds at FF. The root, channel, leg and tap buffers are SLVT (BUFx16f and
+BUFx12f). The tap sits at the pin and drives only the slice's clock pin, so
+that the pin sees a sharp edge.
 
 Inside a slice the tree builder builds the register tree from LVT buffers,
 with leaf clusters of at most 10 sinks within 20 um. The SRAM clock pins are
@@ -406,52 +406,45 @@ registers. Each SRAM clock pin then gets a BUFx4 beside the pin, driven from
 the net that feeds the nearest leaf buffer of the register tree, so that the
 SRAMs see as many buffer levels as the registers.
 
-The band's registers hang on a tree of their own below a band root buffer,
-which the root feeds through pad stages that alternate across the band.
-Stages are added until the mean latency of the band's registers meets the
-mean slice pin arrival plus the slice's own mean register latency. The
-slice's timing view of each corner records that latency. The top is built
-with the views of the routed slice from its floorplan on. Views of the
-slice with only its clock tree gave a latency 48 ps above the routed
-slice's at SS, which left the band late and broke hold into the band and on
-the release ports. ``clk_cfg`` gets a tree of its own in the band.
+The band's registers hang on a tree of their own below a band root buffer.
+A ninth leg, with the same buffers and length of wire as the slice legs,
+feeds the band root from the north channel buffer, so that the band's
+registers follow the slices' across the corners. Pad stages between the leg
+and the band root are added until the mean latency of the band's registers
+meets the mean slice pin arrival plus the slice's own mean register latency.
+The slice's timing view of each corner records that latency, measured with
+the 15 ps (SS), 12 ps (TT) and 10 ps (FF) edge that a tap gives at the slice
+pin and with the 5% derates that the top times its tree with. The top is
+built with the views of the routed slice from its floorplan on.
+``clk_cfg`` gets a tree of its own in the band.
 
-The trunk is built with wires estimated from placement, and the extracted
-wires spread the slice pins further. The top's ECO stage therefore matches
-the pins again on the extracted wires, by moving the buffers of each
-slice's own tap and pad stages from SLVT to LVT or RVT until every pin is
-within 6 ps of the latest one at SS. A threshold swap keeps each cell's
-layout, so no wire changes.
+No threshold swap or pad is added to the tree after routing, because each
+one would move the hold of the slice's ports.
 
-.. list-table:: Clock budget at SS
+Revision A1 freezes the tree, so insertion and skew close with 15 ps of
+margin on the limits that the neighbouring register file and sequencer set.
+
+.. list-table:: Clock targets
    :header-rows: 1
 
    * - Quantity
-     - Budget
-     - Limit
-   * - Insertion delay, block pin to slice clock pin
-     - 220 ps
-     -
-   * - Insertion delay, slice clock pin to sink
-     - 250 ps
-     -
-   * - Insertion delay, block pin to any sink
-     - 470 ps
-     - 595 ps
+     - Target
+     - Derivation
+   * - Insertion delay, block pin to any sink, every corner
+     - 580 ps
+     - 595 ps less 15 ps
+   * - Skew over every sink of both levels, every corner
+     - 85 ps
+     - 100 ps less 15 ps
    * - Skew between the eight slice pins, SS and FF
-     - 50 ps
-     -
+     - 20 ps
+     - Equal legs, 3 ps of matching steps and the spread of extracted wire
    * - Skew within one slice tree
      - 35 ps
-     -
-   * - Skew over every sink of both levels
-     - 85 ps
-     - 100 ps
-
-The 125 ps between the insertion budget and the cap, and the 15 ps of skew
-margin, absorb the growth of the trees after detailed routing. The cap of
-595 ps matches the neighbouring register file and sequencer, which are built
-to the same insertion delay.
+     - 85 ps less the slice pins' 20 ps and 30 ps for the band's tree
+   * - Slice view latency against flat timing, every corner
+     - 5 ps
+     - The band is balanced to the view's figure
 
 Resets
 ------
@@ -851,10 +844,19 @@ uncertainty.
    * - Register to register
      - 950 ps
      - As above
-   * - Pick, from the arrival bits to the updated pick head, with the stall
-       gate
-     - 880 ps
-     - 70 ps kept for the A1 wiring (R7)
+   * - Pick, from the arrival bits and the drained-slot bypass to the
+       updated pick head
+     - 950 ps
+     - Any register path. The stall gate sits on the enable after the grant
+       (R7, revised)
+   * - Drained register through the bypass to the pick heads
+     - 920 ps
+     - 30 ps of margin, because the drained register also ends the return
+       tag's path
+   * - A1 stall path, spare flop through the stall gate and the enable tree
+       to the head pointers and arrival bits
+     - 900 ps
+     - 50 ps of slack at SS, shown on the A0 database (R7, revised)
    * - Return port to slice input register, tag to decision register,
        ``ret_ready`` to its port
      - 551 ps
@@ -888,6 +890,15 @@ The slice is timed on its own. Its constraints give each port the part of
 these budgets that the top uses (the strip buffer and wire of a data bit,
 the band register and repeated wire of a command or status bit), with the
 reason beside each delay.
+
+For hold, the return, command and reset inputs of the slice may change
+35 ps before the slice's mean clock at FF. In the top, a port's minimum
+delay counts from the top's mean clock, derated early, while the slice's
+registers are clocked through the slice pin, derated late, and no common
+path is credited between the two. That costs 5% of about 360 ps and 190 ps
+at FF, or 28 ps. The slice pins may lie 10 ps after the top's mean, and the
+strip buffer gives back at least 8 ps, which leaves 30 ps, and 5 ps of margin
+is added. The slice repairs hold at its inputs against that budget.
 
 Sizing parameter
 ----------------

@@ -16,6 +16,7 @@ set slice_netlist [setting FLAT_SLICE_NETLIST build/rob_slice/8_final.v]
 set slice_spef [setting FLAT_SLICE_SPEF build/rob_slice/8_final.spef]
 set top_netlist [setting FLAT_TOP_NETLIST build/bluegill_rob/8_final.v]
 set top_spef [setting FLAT_TOP_SPEF build/bluegill_rob/8_final.spef]
+set view_latency_file [setting FLAT_VIEW_LATENCY build/rob_slice_views/rob_slice_$corner.latency]
 file mkdir $out_dir
 
 # Verdict lines
@@ -45,7 +46,7 @@ if {$corner ni {SS TT FF}} {
   verdict corner 0 "$corner is not one of SS TT FF"
   exit 1
 }
-foreach file [list $slice_netlist $slice_spef $top_netlist $top_spef] {
+foreach file [list $slice_netlist $slice_spef $top_netlist $top_spef $view_latency_file] {
   if {![file readable $file]} {
     verdict input 0 "$file missing"
   }
@@ -230,9 +231,9 @@ close $stream
 verdict unclocked_sinks [expr {$unclocked == 0 && [llength $times]}] $unclocked
 
 # Judge insertion and skew over every sink against the specification's
-# limits in ps
-set insertion_limit 595
-set skew_limit 100
+# limits in ps, less the 15 ps that the frozen tree of revision A1 keeps
+set insertion_limit 580
+set skew_limit 85
 if {[llength $times]} {
   set latest [tcl::mathfunc::max {*}$times]
   set earliest [tcl::mathfunc::min {*}$times]
@@ -247,8 +248,12 @@ if {[llength $times]} {
 # Take the first cell inside a slice on its clk net as the slice pin, since
 # OpenSTA keeps no arrival at a hierarchical pin. Every slice has the same
 # netlist and parasitics there, so the spread between slices is unchanged.
-set slice_pin_limit 50
+set slice_pin_limit 20
 set slice_tree_limit 35
+set view_latency_limit 5
+set view_file [open $view_latency_file]
+set view_latency [string trim [read $view_file]]
+close $view_file
 set judged [expr {$corner in {SS FF}}]
 set pin_times {}
 foreach slice $slices {
@@ -274,6 +279,12 @@ foreach slice $slices {
     verdict ${slice}_tree_skew 0 "no sinks"
     continue
   }
+  # Compare the slice's mean register latency in context with its view's
+  set in_context [expr {[tcl::mathop::+ {*}$slice_times($slice)] / [llength $slice_times($slice)] - $first}]
+  set difference [expr {$in_context - $view_latency}]
+  verdict ${slice}_view_latency [expr {abs($difference) <= $view_latency_limit}] \
+    [format "%.1f ps in context against %.1f ps in the view, %+.1f ps (limit %d)" $in_context $view_latency $difference $view_latency_limit]
+
   set tree [expr {[tcl::mathfunc::max {*}$slice_times($slice)] - [tcl::mathfunc::min {*}$slice_times($slice)]}]
   set figure [format "%.1f ps (limit %d)" $tree $slice_tree_limit]
   if {$judged} {

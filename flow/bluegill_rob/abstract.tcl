@@ -46,17 +46,24 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Write the timing model of this corner
+set lib_file $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+puts "flow: wrote $lib_file"
+
 # Record the slice's mean register latency at this corner, to which the
-# top balances its own registers
+# top balances its own registers. It is measured after the model is written,
+# with the edge that the top's tap gives at the slice pin and the derates
+# that the top times its tree with, which the model must not take.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built [expr {$clock_buffers > 0}]
+set_input_transition [dict get {SS 15 TT 12 FF 10} $corner] [get_ports clk]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 set latency [mean_clock_arrival clk]
 set file [open $build_dir/${design}_$corner.latency w]
 puts $file [format %.1f $latency]
 close $file
 puts [format "flow: mean register latency %.1f ps at %s" $latency $corner]
-
-# Write the timing model of this corner
-set lib_file $build_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
-puts "flow: wrote $lib_file"

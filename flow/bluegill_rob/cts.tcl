@@ -16,6 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # insertion cap; they are a few dozen cells against the 32% SLVT limit.
 set clock_tag [asap7_vt_tag [lindex $vt_list 0]]
 set trunk_master BUFx16f_ASAP7_75t_SL
+set leg_master BUFx12f_ASAP7_75t_SL
 set tap_master BUFx12f_ASAP7_75t_SL
 set pad_master BUFx4_ASAP7_75t_SL
 
@@ -79,74 +80,76 @@ puts "clock: [dict size $slice_pins] slice clock pins and [llength $band_pins] b
 # Root buffer at the centre of the band, fed from the east port
 set root [add_clock_buffer clk_root $trunk_master [list $centre_x $band_middle] $clock_net]
 
-# North and south trunks on M7: one buffer in each channel that the trunk
-# passes, each driving the next channel and the tap of the slice whose
-# clock pin faces that channel
-set trunk_nodes [dict create u_slice4 $root u_slice3 $root]
-set north $root
-set south $root
-for {set step 1} {$step <= 3} {incr step} {
-  set upper [lindex $slices [expr {4 + $step}]]
-  set lower [lindex $slices [expr {3 - $step}]]
-  set north [add_clock_buffer clk_trunk_n$step $trunk_master \
-    [list $centre_x [gap_middle [lindex $slices [expr {3 + $step}]] $upper]] $north]
-  set south [add_clock_buffer clk_trunk_s$step $trunk_master \
-    [list $centre_x [gap_middle $lower [lindex $slices [expr {4 - $step}]]]] $south]
-  dict set trunk_nodes [$upper getName] $north
-  dict set trunk_nodes [$lower getName] $south
-}
-
-# Pad each inner slice's tap with buffers that alternate 30 um west and
-# east of the centre line, so that each stage drives about 60 um of wire and
-# its delay follows the corners partly as the trunk's wire does. Then a tap buffer just outside each slice clock pin drives
-# it.
-set pad_nets [dict create]
-set tap_nets [dict create]
-dict for {slice_name iterm} $slice_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set slice_box [[$iterm getInst] getBBox]
-  set outward [expr {abs($pin_y - [$slice_box yMin]) < abs($pin_y - [$slice_box yMax]) ? -3.0 : 3.0}]
-  set pin_point [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $outward}]]
-  dict set pad_nets $slice_name [list [dict get $trunk_nodes $slice_name]]
-  set tap [add_clock_buffer clk_tap_$slice_name $tap_master $pin_point [dict get $trunk_nodes $slice_name]]
-  $iterm connect $tap
-  dict set tap_nets $slice_name $tap
+# Equal legs: every slice pin is reached from the root through the same
+# three buffers and the same length of wire, the distance from the first
+# channel to the end slice's pin. A leg to a nearer pin takes the missing
+# length as a horizontal run out and back in a channel or at the band's
+# edge, so that wire and buffers are alike on every leg and the pins track
+# at every corner. Each half has one channel buffer, in the channel next to
+# the band, that drives its four legs.
+set legs [dict create]
+set heads [dict create]
+foreach half {north south} {
+  if {$half eq "north"} {
+    set half_slices [lrange $slices 4 7]
+    set sign 1
+  } else {
+    set half_slices [lreverse [lrange $slices 0 3]]
+    set sign -1
+  }
+  lassign $half_slices inner second third outer
+  set first_channel [gap_middle {*}[expr {$sign > 0 ? [list $inner $second] : [list $second $inner]}]]
+  set second_channel [gap_middle {*}[expr {$sign > 0 ? [list $second $third] : [list $third $second]}]]
+  set head [add_clock_buffer clk_leg_$half $trunk_master [list $centre_x $first_channel] $root]
+  dict set heads $half [list $head $first_channel]
+  set pin_points [dict create]
+  foreach slice $half_slices {
+    set iterm [dict get $slice_pins [$slice getName]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    dict set pin_points [$slice getName] [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) - 3.0 * $sign}]]
+  }
+  lassign [dict get $pin_points [$outer getName]] outer_x outer_y
+  set length [expr {abs($outer_y - $first_channel)}]
+  dict lappend heads $half $length
+  foreach slice $half_slices {
+    set name [$slice getName]
+    lassign [dict get $pin_points $name] tap_x tap_y
+    # The second buffer sits in the second channel, or at the band's edge
+    # for the inner slice, west of the pin by half the missing length
+    set middle_y [expr {$slice eq $inner ? $tap_y : $second_channel}]
+    set vertical [expr {abs($middle_y - $first_channel) + abs($tap_y - $middle_y)}]
+    set offset [expr {max(0.0, ($length - $vertical) / 2)}]
+    set middle [add_clock_buffer clk_leg_${name}_1 $leg_master [list [expr {$tap_x - $offset}] $middle_y] $head]
+    set tap [add_clock_buffer clk_tap_$name $tap_master [list $tap_x $tap_y] $middle]
+    [dict get $slice_pins $name] connect $tap
+    dict set legs $name [list $offset [expr {$vertical + 2 * $offset}]]
+    puts [format "clock: %s leg of %.1f um with a %.1f um run out and back" $name [expr {$vertical + 2 * $offset}] $offset]
+  }
 }
 estimate_parasitics -placement
 
-# Pad each inner tap, one stage at a time, until its pin is within half a
-# stage of the latest pin at the slow corner. The latest pin is taken before
-# any padding, so the target never moves.
-proc pad_slice {slice_name} {
-  upvar #0 pad_nets pad_nets
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set tap [$block findInst clk_tap_$slice_name]
-  set tap_input [$tap findITerm A]
-  set input_net [$tap_input getNet]
-  set stages [llength [dict get $pad_nets $slice_name]]
-  set x [expr {$stages % 2 ? $::east_x : $::west_x}]
-  lassign [$tap getLocation] tap_x tap_y
-  $tap_input disconnect
-  set output [add_clock_buffer clk_pad_${slice_name}_$stages $::pad_master \
-    [list $x [expr {$tap_y / double($dbu)}]] $input_net]
-  $tap_input connect $output
-  dict lappend pad_nets $slice_name $output
-}
-set latest 0
-foreach slice_name [dict keys $slice_pins] {
-  set latest [expr {max($latest, [pin_arrival $slice_name/clk $slow_corner])}]
-}
-foreach slice_name [dict keys $slice_pins] {
-  set arrival [pin_arrival $slice_name/clk $slow_corner]
-  set stage_delay 0
-  while {$latest - $arrival > max(8, $stage_delay / 2) && [llength [dict get $pad_nets $slice_name]] < 16} {
-    pad_slice $slice_name
-    estimate_parasitics -placement
-    set padded [pin_arrival $slice_name/clk $slow_corner]
-    set stage_delay [expr {$padded - $arrival}]
-    set arrival $padded
+# Lengthen the run out and back of every early leg, 4 um of wire each way
+# a step, until its pin is within 3 ps of the latest at the slow corner.
+# The legs then differ only in wire, which does not change with the corner.
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
+for {set step 0} {$step < 12} {incr step} {
+  set arrivals [dict create]
+  dict for {name iterm} $slice_pins {
+    dict set arrivals $name [pin_arrival $name/clk $slow_corner]
   }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set moved 0
+  dict for {name arrival} $arrivals {
+    if {$latest - $arrival <= 3} continue
+    set middle [$block findInst clk_leg_${name}_1]
+    lassign [$middle getLocation] middle_x middle_y
+    set new_x [expr {$middle_x - round(4.0 * $dbu)}]
+    if {$new_x / double($dbu) < $core_left} continue
+    $middle setLocation $new_x $middle_y
+    incr moved
+  }
+  if {$moved == 0} break
+  estimate_parasitics -placement
 }
 foreach corner $corners {
   set arrivals [lmap slice_name [dict keys $slice_pins] {pin_arrival $slice_name/clk $corner}]
@@ -154,12 +157,14 @@ foreach corner $corners {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 }
-dict for {slice_name nets} $pad_nets {
-  puts "clock: $slice_name tap behind [expr {[llength $nets] - 1}] pad stages"
-}
 
-# The band's registers hang on a tree of their own below a band root
-set band_root [add_clock_buffer clk_band_root $trunk_master [list $centre_x $band_middle] $root]
+# The band's registers hang on a tree of their own below a band root,
+# which a ninth leg of the same wire and buffers feeds from the north
+# channel buffer, so that the band follows the slices at every corner
+lassign [dict get $heads north] head first_channel length
+set band_offset [expr {($length - abs($first_channel - $band_middle)) / 2}]
+set band_leg [add_clock_buffer clk_leg_band_1 $leg_master [list [expr {$centre_x - $band_offset}] $band_middle] $head]
+set band_root [add_clock_buffer clk_band_root $trunk_master [list $centre_x $band_middle] $band_leg]
 foreach iterm $band_pins {
   $iterm connect $band_root
 }

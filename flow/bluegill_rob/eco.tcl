@@ -29,35 +29,12 @@ set pins [slow_pins $slew_limit 10]
 puts "eco: [llength $pins] pins within 10 ps of the $slew_limit ps slew limit"
 puts "eco: [swap_drivers_to_slvt $pins] drivers moved to SLVT"
 
-# Match the slice clock pins at the slow corner by threshold swaps in each
-# slice's own tap and pad buffers, which keep every wire. The trunk is timed
-# with estimated wires when it is built, and the extracted wires spread the
-# pins by up to 42 ps at SS.
+# Report the slice clock pins, which the equal legs of the tree match
 proc clock_pin_arrival {pin_name corner} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set arrival [::clock_arrival::at_vertex $vertex rise]
   return [expr {[dict get $arrival clk $corner] * 1e12}]
-}
-
-proc slower_twin {master_name} {
-  foreach {from to} {_SL _L _L _R} {
-    if {[regsub "${from}\$" $master_name $to twin]} {
-      return $twin
-    }
-  }
-  return ""
-}
-
-proc slice_leg {slice_name} {
-  set block [ord::get_db_block]
-  set leg {}
-  foreach inst [$block getInsts] {
-    if {[string match clk_pad_${slice_name}_* [$inst getName]] || [$inst getName] eq "clk_tap_$slice_name"} {
-      lappend leg $inst
-    }
-  }
-  return $leg
 }
 
 proc report_slice_pins {label} {
@@ -69,40 +46,7 @@ proc report_slice_pins {label} {
   }
 }
 
-proc match_slice_pins {tolerance} {
-  set slices [lmap slice [slice_instances] {$slice getName}]
-  set target 0
-  foreach slice_name $slices {
-    set target [expr {max($target, [clock_pin_arrival $slice_name/clk $::slow_corner])}]
-  }
-  set swaps 0
-  foreach slice_name $slices {
-    foreach inst [slice_leg $slice_name] {
-      while {1} {
-        set before [clock_pin_arrival $slice_name/clk $::slow_corner]
-        if {$target - $before <= $tolerance} break
-        set master [$inst getMaster]
-        set twin_name [slower_twin [$master getName]]
-        if {$twin_name eq ""} break
-
-        # Undo a swap that passes the latest pin by more than the tolerance
-        $inst swapMaster [[ord::get_db] findMaster $twin_name]
-        set after [clock_pin_arrival $slice_name/clk $::slow_corner]
-        if {$after > $target + $tolerance} {
-          $inst swapMaster $master
-          break
-        }
-        puts [format "eco: %s %s to %s, %s pin %.1f to %.1f ps" [$inst getName] [$master getName] $twin_name $slice_name $before $after]
-        incr swaps
-      }
-    }
-  }
-  return $swaps
-}
-
-report_slice_pins before
-puts "eco: [match_slice_pins 6] clock buffers slowed"
-report_slice_pins after
+report_slice_pins routed
 
 # Report what is left
 report_check_types -max_slew -max_capacitance -max_fanout -violators

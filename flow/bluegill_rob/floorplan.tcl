@@ -50,6 +50,14 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $site_width $row_height [expr {$die_width - $site_width}] [expr {$die_height - $row_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Shift the M7 tracks by 4 nm, so that every fourth M5 track of a slice
+# placed 2.16 um from the west edge lies under one. The slices put their
+# command, clock and scan pins on those tracks, and the top then drops onto
+# each pin by a straight via stack instead of an M6 jog inside the slice.
+set m7_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]]
+odb::dbTrackGrid_destroy $m7_grid
+make_tracks M7 -x_offset 0.012 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+
 # Stack the slices from the south. The lower four are mirrored (MX) and the
 # upper four upright, so that every command edge faces the band.
 set slices [slice_instances]
