@@ -61,9 +61,10 @@ proc clock_leaf_nets {} {
 }
 
 # Hang each detached macro clock pin on a buffer of its own beside the pin,
-# driven from the nearest leaf net of the register tree. The SRAMs then see
-# one buffer level more than the registers of that leaf, which brings them
-# to the registers' latency once the early leaves are delayed.
+# driven from the net that feeds the nearest leaf buffer of the register
+# tree, so that the SRAMs see as many buffer levels as the registers and a
+# short leaf wire. Hung one level lower, they became the latest sinks by
+# 15 ps and set every delayed leaf later with them.
 proc hang_macro_clocks {iterms buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -85,7 +86,7 @@ proc hang_macro_clocks {iterms buffer_master} {
         set best_distance $distance
       }
     }
-    set parent $best
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
     set leaf [odb::dbNet_create $block clknet_macro_$index]
     $leaf setSigType CLOCK
