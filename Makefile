@@ -11,6 +11,7 @@ all: check
 
 include flow/flow.mk
 include flow/bluegill_rob/top.mk
+include eco/a1.mk
 
 # Landing checks: what continuous integration runs
 check: bench ci-flow early

@@ -619,3 +619,132 @@ have only an inverted output, so the bit that leaves ``scan_out`` is the
 complement of the bit that entered ``scan_in``, for an odd number of scan
 flops in the chain. The length and polarity of each chain are given in the
 scan report of the layout.
+
+Revision A1
+-----------
+
+Revision A1 is a metal-only change of A0. It stalls the release pick while
+the conflict buffer stays occupied, and it adds a sticky STATUS flag for
+uncorrectable releases. Everything else on this page holds for both
+revisions.
+
+Stall on an occupied conflict buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The conflict buffer is occupied at edge n when at least one entry is valid
+after the decisions of edge n. An entry loaded by the decision of edge n
+counts at edge n, and an entry drained at edge n does not. In A1 no wave is
+picked at edge m when the buffer was occupied at each of the eight edges
+m-9 to m-2. At every other edge the pick follows the rules of Release. A
+stall therefore delays picks but never changes their order.
+
+The table gives the edges of one stall. Edge n is the eighth edge in a row
+at which the buffer is occupied, and edge e is the first edge after n at
+which it is free. A buffer that is occupied for seven edges in a row stalls
+nothing.
+
+.. list-table:: Edges of a stall
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - Last edge that can pick before the stall
+     - n+1
+   * - First edge whose pick is withheld
+     - n+2
+   * - Last edge whose pick is withheld
+     - e+1
+   * - First edge that can pick again
+     - e+2
+   * - ``rel_valid`` low from, and high again at the earliest
+     - n+7 and e+7
+
+Picks made before the stall still leave five edges after their pick. While
+picks are withheld no bank is read. No beat is then buffered, and each entry
+drains at the first edge at which no direct write goes to its bank. Direct
+writes to the bank of an entry at every edge keep the buffer occupied and
+extend the stall. A wave is picked only while CONTROL.RELEASE_ENABLE is 1
+and no stall is in effect, and occupied edges are counted whatever the
+value of RELEASE_ENABLE. A stall delays the picks of every wave, so in A1
+the six edges from acceptance to ``rel_valid`` of an uncontended beat hold
+only while no stall is in effect.
+
+The buffer is empty at every edge at which the ``clk`` domain is in reset,
+and those edges count as free. No stall continues over a reset of the
+``clk`` domain, and the count of occupied edges starts again at the first
+edge out of reset. A reset of the ``clk_cfg`` domain alone does not change
+the stall.
+
+Uncorrectable flag
+~~~~~~~~~~~~~~~~~~
+
+STATUS[8] (UNCORRECTABLE) is set by every release with any bit of
+``rel_error`` set. Like ERR_DOUBLE, it takes the event two edges after the
+edge of ``rel_valid``. A release registered at edge R sets it at edge R+2
+(P+7 for a pick at P), and a read executed at edge R+3 or later returns it.
+A single-bit error, corrected or not, does not set it, whatever the value of
+CONTROL.CORRECT_ENABLE.
+
+.. list-table:: STATUS in revision A1
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by
+     - Cleared by
+   * - [0]
+     - UNEXPECTED
+     - a beat dropped for a slot that is not allocated
+     - a write with the bit at 1, ``rst_n``
+   * - [1]
+     - DUPLICATE
+     - a beat dropped as a duplicate
+     - a write with the bit at 1, ``rst_n``
+   * - [2]
+     - REFUSED
+     - a refused issue
+     - a write with the bit at 1, ``rst_n``
+   * - [3]
+     - UNDERFLOW
+     - a refused completion
+     - a write with the bit at 1, ``rst_n``
+   * - [8]
+     - UNCORRECTABLE
+     - a release with any ``rel_error`` bit, at R+2
+     - a write with the bit at 1, ``rst_n``
+
+A write clears only the flags whose bits it writes as 1, and writes to
+other registers leave every flag. A reset of the ``clk_cfg`` domain alone
+leaves UNCORRECTABLE as it is.
+
+.. list-table:: A write of one to bit 8 and an uncorrectable release at edge R
+   :header-rows: 1
+
+   * - Edge at which the write is executed
+     - UNCORRECTABLE
+   * - R+1 or earlier
+     - set, by the release after the write
+   * - R+2
+     - set. The flag set by the hardware at the edge of the write stays set,
+       as for the other STATUS flags
+   * - R+3 or later
+     - set until the write, clear after it
+
+Identifier
+~~~~~~~~~~
+
+.. list-table:: ID in each revision
+   :header-rows: 1
+
+   * - Field
+     - A0
+     - A1
+   * - [31:16] part number
+     - 0xB10B
+     - 0xB10B
+   * - [15:8] conflict-buffer entries
+     - ``CB_ENTRIES``
+     - ``CB_ENTRIES``
+   * - [7:0] revision
+     - 0xA0
+     - 0xA1

@@ -983,14 +983,18 @@ that they need.
      - A1 behaviour
      - In A0
    * - 1, stall on a busy buffer
-     - A counter counts consecutive edges after whose decisions some entry
-       is valid. A stall flag is set at the 8th such edge and cleared at the
-       first edge after whose decisions every entry is free. No wave is
-       picked while the flag is set. Picks already made still leave
-     - The stall gate is in the pick's enable path, with its input on a kept
-       tie cell, connected through V1 and above. The
-       buffer-nonempty signal is routed to the pick. The band clusters
-       beside the pick hold the four flops of the counter and flag
+     - A counter counts consecutive edges at which the registered entry
+       bits show some entry valid. The stall flag is set one edge after the
+       eighth such edge and cleared one edge after the first edge at which
+       every entry is free, because it reads the registered entry bits and
+       so stays off the return tag's path. No wave is picked while the flag
+       is set. Picks already made still leave. The edges are given in
+       *Bluegill-ROB interface*, Revision A1
+     - The stall gate is on the pick's enable after the grant, with its
+       input on a kept tie cell, connected through V1 and above. No
+       buffer-nonempty net reaches the pick, so A1 builds the OR of the
+       entry-valid bits from spares. The band clusters beside the pick hold
+       the flops of the counter and flag
    * - 2, sticky uncorrectable flag
      - STATUS[8] (UNCORRECTABLE) is set at P+7 by a release with any
        ``rel_error`` bit, from the band's registered OR, and cleared by
