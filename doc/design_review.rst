@@ -84,11 +84,14 @@ it.
        gate reached over 30 um adds about 70 ps that a metal-only change
        cannot recover.
      - high
-     - The stall gate is in the A0 pick path with its input tied inactive,
-       and the pick, gate included, is held to 880 ps.
-     - Placement report of the pick path at the slow corner, and A1 sign-off.
-       Open: 990 and 1,115 ps in r05; 821 ps with registered head bits in
-       r06, not taken because the return tag then failed by 71 ps
+     - The stall gate sits on the pick's enable after the grant
+       (``enable = release_enable & ~stall``), tied inactive in A0, so A1
+       adds no gate in series with the grant. The 880 ps pick budget is
+       withdrawn, because the gate is not on the grant's path. The pick, with
+       its drained-slot bypass, meets the clock at SS like any register
+       path, and the A1 stall path keeps 50 ps of slack at SS.
+     - Routed top at SS (pick report of each top run), the trial connection
+       of a pick-cluster spare flop on the A0 database, and A1 sign-off
    * - R8
      - The slice was sized at (6,471 + 3,140) / (154 x 118) = 52.9% before
        taps, hold buffers on 1,172 SRAM inputs, scan hold buffers and growth
@@ -109,14 +112,17 @@ it.
      - Slice 7's trunk leg is 208 ps at SS and 143 ps at FF, with 67 ps of
        wire that hardly scales. Inner taps padded with buffers to match at SS
        arrive 31 ps early at FF, half the 100 ps skew before the slice trees
-       count.
+       count. The first full pass matched the pins only by threshold swaps
+       after routing, which cost the return ports 8.7 ps of hold at FF, and
+       its slice tree spread 76.5 ps.
      - medium
-     - Inner taps are padded partly with wire, the eight slice pins match
-       within 50 ps at SS and FF, and each slice tree is held to 35 ps.
-     - Clock insertion and skew script over every sink of both levels, at
-       SS and FF. Slice pins within 14.5 ps at SS and 30.9 ps at FF with
-       estimated wires (r08); the slice tree spreads about 80 ps (r07), over
-       its 35 ps; the script waits for a routed top
+     - Every slice pin, and the band root, is reached through a leg of its
+       own with the same buffers and the same length of wire. The slice tree
+       delays its early leaves to the latest. The slice's view latency is
+       taken with the edge that the tap gives and the top's derates, and
+       insertion and skew close 15 ps inside their limits.
+     - Flat timing's insertion, skew, slice pin and view latency checks at
+       SS, TT and FF
    * - S1
      - After a reset of ``clk`` alone, a return issued before the reset
        arrives for wave 0, slot 0, which a new load has taken. Its data is
@@ -142,3 +148,76 @@ it.
        cycles outlasts an acknowledge already in the ``clk_cfg``
        synchronizer.
      - ``reset_clk``, with a read in each cycle of the crossing
+
+Review of the changes after the first full pass
+-----------------------------------------------
+
+The changes to sizing, the pick budget and the clock were checked again
+against concrete cases, from the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 580 ps insertion target had nothing that reached it. The latest
+       sink is the end leg (about 285 ps over 415 um of M7 and five buffers)
+       plus the slice tree's latest sink in context (about 310 ps). Equal
+       legs match every pin to the slowest leg, and delay buffers on early
+       sinks leave the latest sink where it is.
+     - high
+     - The late sinks are made earlier. The legs start at a channel buffer
+       beside the band and carry three buffers and 270 um of wire, and the
+       slice trees are built only behind the large clock gates, so that the
+       mask store's slot gates drive their registers without two buffer
+       levels of their own.
+     - Flat timing's insertion check at every corner
+   * - P2
+     - The drained register ends the return tag's path and starts the
+       pick's worst path (1,115 ps through the drained-slot bypass, +3 ps at
+       placement). A tag fix that moves 25 to 35 ps of logic past it breaks
+       the pick.
+     - medium
+     - No tag change moves logic past the drained register. The bypass
+       keeps its own budget with 30 ps of margin, or is dropped, so that a
+       drained slot is picked from its arrival bit one edge later.
+     - Pick report of the routed top at SS, and the workload's rate
+   * - P3
+     - Six entries add loads to the open return tag path: the ``stored``
+       select drives 37 loads instead of 34, and a third ``drain_entry`` bit
+       adds eight command copies.
+     - medium
+     - None to the sizing. The return tag is closed with six entries in
+       place, and its report is read at six.
+     - Return tag report of the top runs at six entries
+   * - P4
+     - Six entries could be taken for logic added to reach a size, since the
+       workload gains nothing measurable from entries five and six at a mean
+       occupancy near 0.7.
+     - medium
+     - None. The entries are the size-setting parameter, accepted from 2 to
+       6, and they serve the function: they absorb longer conflict bursts
+       before ``ret_ready`` falls.
+     - ``make entries``, every bench test at each size from 2 to 6
+   * - P5
+     - The reference check stayed at four entries. The conflict run fills
+       the buffer with eight reads of one bank, and the six-entry RTL accepts
+       a fifth buffered beat that a four-entry model cannot follow.
+     - low
+     - The reference model takes ``CB_ENTRIES`` from the package. Built
+       with four entries, it stops on the six-entry conflict trace, at the
+       edge where ``ret_ready`` stays high.
+     - ``make refcheck``, and ``make entries4`` (946 releases per 1,000
+       cycles)
+   * - P6
+     - A0 does not route the buffer-nonempty signal to the pick, as the plan
+       assumed for the A1 stall.
+     - medium
+     - A1 builds the OR of the entry-valid bits from spares, within its 30
+       gates, or taps an equivalent net that A0 already has.
+     - The A1 ECO script's gate count and the A1 equivalence run

@@ -42,4 +42,5 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -corner $fast_corner -group_path_count 20 \
   -fields {slew cap input_pins fanout} -format full_clock_expanded > $build_dir/8_final.hold.rpt
 report_clock_tree clk
+report_pick_and_tag $build_dir/8_final.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

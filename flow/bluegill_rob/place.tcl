@@ -46,23 +46,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 5_place
 
-# Report the pick, from the arrival bits through the round robin to the
-# head pointers and arrival bits, against its 880 ps, and the return tag to
-# the bank decision, which has 551 ps after its 590 ps input delay
-set paths $build_dir/5_place.paths.rpt
-set pick_start [get_cells {arrival*}]
-set tag_start [get_ports {ret_valid ret_wave* ret_slot*}]
-report_checks -path_delay max -from $pick_start -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -group_path_count 5 > $paths
-report_checks -path_delay max -from $tag_start -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -group_path_count 5 >> $paths
-foreach {name start budget} [list pick $pick_start 880 "return tag" $tag_start 1141] {
-  set end [lindex [find_timing_paths -path_delay max -from $start] 0]
-  set arrival [get_property [lindex [get_property $end points] end] arrival]
-  puts [format "flow: %s path arrives at %.0f ps against %d ps, slack %.0f ps, %s to %s" $name \
-    $arrival $budget [get_property $end slack] [get_full_name [get_property $end startpoint]] \
-    [get_full_name [get_property $end endpoint]]]
-}
-puts "flow: pick and tag paths in $paths"
+# Report the pick and the return tag
+report_pick_and_tag $build_dir/5_place.paths.rpt
 
 save_stage 5_place

@@ -37,6 +37,7 @@ connect_supplies
 global_route -end_incremental -congestion_report_file $build_dir/7_route.incremental.rpt
 estimate_parasitics -global_routing
 report_stage 7_repaired
+report_pick_and_tag $build_dir/7_global_route.paths.rpt
 save_stage 7_global_route
 
 # Stop if any guide reached M8

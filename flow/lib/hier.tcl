@@ -320,3 +320,22 @@ proc create_spare_cluster {name point cell_set copies tie_master clock_net enabl
   }
   return $area
 }
+
+# Report the release pick and the return tag at the slow corner: the pick
+# from the arrival bits and through the drained-slot bypass, and the tag
+# from its ports, whose 590 ps input delay leaves 551 ps
+proc report_pick_and_tag {file} {
+  set starts [dict create \
+    "pick from the arrival bits" [get_cells {arrival*}] \
+    "pick through the drained-slot bypass" [get_cells {drained_*}] \
+    "return tag" [get_ports {ret_valid ret_wave* ret_slot*}]]
+  set stream [open $file w]
+  close $stream
+  dict for {name start} $starts {
+    puts "flow: $name"
+    report_checks -path_delay max -from $start -corner $::slow_corner -format end -group_path_count 3
+    report_checks -path_delay max -from $start -corner $::slow_corner -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} >> $file
+  }
+  puts "flow: pick and tag paths in $file"
+}
