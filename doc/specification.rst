@@ -398,13 +398,25 @@ SS holds at FF. The root, channel, leg and tap buffers are SLVT (BUFx16f and
 BUFx12f). The tap sits at the pin and drives only the slice's clock pin, so
 that the pin sees a sharp edge.
 
-Inside a slice the tree builder builds the register tree from LVT buffers,
-with leaf clusters of at most 10 sinks within 20 um. The SRAM clock pins are
-taken off the clock net while the tree is built, because the builder would
-otherwise give them a macro tree of their own, clocked well ahead of the
-registers. Each SRAM clock pin then gets a BUFx4 beside the pin, driven from
-the net that feeds the nearest leaf buffer of the register tree, so that the
-SRAMs see as many buffer levels as the registers.
+Inside a slice the tree builder builds trees from LVT buffers, with leaf
+clusters of at most 16 sinks within 30 um, on the clock net and behind the
+clock gates of the conflict-buffer entries and the output register. The 256
+slot gates of the mask store get no tree: each drives its eight registers
+directly, where a tree of its own added two buffer levels and made the mask
+store the latest group. The SRAM clock pins are taken off the clock net
+while the tree is built, because the builder would otherwise give them a
+macro tree of their own, clocked well ahead of the registers. Each SRAM
+clock pin then gets a BUFx4 beside the pin, driven from the net that feeds
+the nearest leaf buffer of the register tree.
+
+The tree builder leaves the gated groups at different latencies. The flow
+therefore delays every leaf net whose latest sink is more than 20 ps before
+the latest leaf at SS, one BUFx4 stage a pass, and a slot gate is delayed
+ahead of the gate. The latest leaves, those of the entries and the output
+register, are left as they are, so the slice's insertion delay does not
+grow. This took the spread of the slice's sinks at placement from 87.3 ps
+to 55.3 ps at SS and from 50.0 ps to 33.5 ps at FF, and the latest sink
+from 347.2 ps to 314.5 ps.
 
 The band's registers hang on a tree of their own below a band root buffer.
 A ninth leg, with the same buffers and length of wire as the slice legs,

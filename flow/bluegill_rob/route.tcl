@@ -25,8 +25,11 @@ global_route -verbose -congestion_iterations 50 -congestion_report_file $build_d
 estimate_parasitics -global_routing
 report_stage 7_global_route
 
-# Repair what the routed wires cost
-global_route -start_incremental
+# Repair what the routed wires cost, then route globally again. The
+# router's incremental mode stopped in the first repair move with a
+# negative edge usage (GRT-0229, usage 65532 against 3400), so the repair
+# times changed nets with estimated wires and the whole design is routed
+# again after it.
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin 10
@@ -34,7 +37,7 @@ repair_hold_by_mode scan_en 8 2
 hold_in_band
 detailed_placement -max_displacement {40 70}
 connect_supplies
-global_route -end_incremental -congestion_report_file $build_dir/7_route.incremental.rpt
+global_route -verbose -congestion_iterations 50 -congestion_report_file $build_dir/7_route.repaired.rpt
 estimate_parasitics -global_routing
 report_stage 7_repaired
 report_pick_and_tag $build_dir/7_global_route.paths.rpt

@@ -14,12 +14,17 @@ set tree_net [[$block findBTerm clk] getNet]
 # Build trees on the main net and behind the clock gates of large groups
 # only. Each slot gate of the mask store drives its eight registers
 # directly, where a tree of its own added two buffer levels.
+# Those gates are taken at four times the strength, since ICGx1 gave the
+# registers 110 ps of clock slew at TT against the 60 ps limit.
 set tree_nets [list [$tree_net getName]]
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_$spare_tag]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {[llength [$gated getITerms]] > 16} {
     lappend tree_nets [$gated getName]
+  } else {
+    $inst swapMaster $strong_gate
   }
 }
 puts "clock: trees on [llength $tree_nets] nets"
