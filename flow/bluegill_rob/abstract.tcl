@@ -28,19 +28,15 @@ if {$corner eq $slow_corner} {
   puts "flow: wrote $lef_file"
 }
 
-# Extract a routed slice and estimate a placed one
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+# Read the routed slice's own extraction, which its final stage wrote
+# beside the database, and estimate a placed slice. An extraction made
+# afresh in this session gave a mean register latency 56 ps below the one
+# that the final stage's extraction and flat timing give.
 set_parasitics
-if {$routed} {
-  puts "flow: extracting parasitics"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef_file [file rootname $source_db].spef
+if {[file exists $spef_file]} {
+  puts "flow: reading $spef_file"
+  read_spef $spef_file
 } else {
   puts "flow: estimating parasitics from placement"
   estimate_parasitics -placement
