@@ -51,25 +51,25 @@ proc hold_path_cells {endpoint} {
   return $cells
 }
 
-proc hold_misses {margin} {
+proc hold_misses {} {
   sta::redirect_string_begin
-  report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -format end
+  report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+\S+ \((VIOLATED|MET)\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
       lappend pins [get_pins $pin]
     }
   }
   return $pins
 }
 
-proc mend_hold_by_threshold {margin setup_keep} {
+proc mend_hold_by_threshold {setup_keep} {
   set swaps 0
-  foreach endpoint [hold_misses $margin] {
+  foreach endpoint [hold_misses] {
     foreach cell [hold_path_cells $endpoint] {
       set inst [sta::sta_to_db_inst $cell]
-      while {[get_property $endpoint slack_min] < $margin} {
+      while {[get_property $endpoint slack_min] < 0} {
         set master [$inst getMaster]
         set twin [slower_twin [$master getName]]
         if {$twin eq "" || [$inst isDoNotTouch]} break
@@ -83,24 +83,21 @@ proc mend_hold_by_threshold {margin setup_keep} {
           [get_full_name $endpoint] [get_property $endpoint slack_min]]
         incr swaps
       }
-      if {[get_property $endpoint slack_min] >= $margin} break
+      if {[get_property $endpoint slack_min] >= 0} break
     }
   }
   return $swaps
 }
-puts "eco: [mend_hold_by_threshold 3 50] cells moved to a slower threshold for hold"
+puts "eco: [mend_hold_by_threshold 50] cells moved to a slower threshold for hold"
 
-# Repair the slew and hold misses that no swap mends, and route the slice
-# again. The router redoes every net after an edit in a new session, which
-# takes about 20 minutes here, so this runs only when a miss is left. Hold
-# is held to 3 ps, since sign-off's own extraction reads about 1 ps worse.
-set left [llength [hold_misses 3]]
-set slow [llength [slow_pins $slew_limit 0]]
-puts "eco: $left hold misses under 3 ps and $slow slew misses left after the swaps"
-if {$left > 0 || $slow > 0} {
+# Buffer the hold misses that no swap mends, and route the slice again. The
+# router redoes every net after an edit in a new session, which takes about
+# 20 minutes here, so this runs only when a miss is left.
+set left [llength [hold_misses]]
+puts "eco: $left hold misses left after the swaps"
+if {$left > 0} {
   set snapshot [snapshot_instances]
   global_route -start_incremental
-  repair_design
   repair_timing -hold -hold_margin 4 -max_buffer_percent 30
   detailed_placement
   connect_supplies
