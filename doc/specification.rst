@@ -808,13 +808,39 @@ register ports, the clocks and the resets on its east edge.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The synthesized slice has 17,041 cells. Its core is set by the macro
-columns and the 53% target. The height stacks two banks and their 64x21
-macros with three gaps of about 1.8 um, 450 rows (121.5 um), and the width
-is 2,910 sites (157.14 um), with 1.08 um from the core to each edge. The
-routed slice then holds 3,751 um2 of standard cells (taps, hold buffers
-and spares included) and 6,471 um2 of macros in 19,093 um2 of core, which
-is 53.5%.
+The first synthesis with four entries gave 17,041 cells a slice and 16,387
+at the top, about 152,700 in all against the planned 172,000. Each entry
+adds about 420 cells to a slice (277 scan flops, the drain select and a
+clock gate), so ``CB_ENTRIES`` is 6, the value in its range that comes
+nearest the planned size, and the planned size is corrected to what six
+entries give.
+
+.. list-table:: Cells at synthesis
+   :header-rows: 1
+
+   * - Level
+     - Four entries
+     - Six entries
+   * - Slice
+     - 17,041
+     - 17,915
+   * - Top, its own cells
+     - 16,387
+     - 16,776
+   * - Block
+     - 152,715
+     - 160,096
+
+The slice's core is set by the macro columns and the 53% target. The
+height stacks two banks and their 64x21 macros with three gaps of about
+1.8 um, 450 rows (121.5 um). The six-entry slice synthesizes to 2,598 um2 of
+cells, 205 um2 more than with four entries. At the growth of the four-entry
+slice to routing, flops growing less than logic, that is about 4,000 um2 of
+routed cells with taps, hold buffers and spares, and with the 6,471 um2 of
+macros it needs 19,772 um2 of core at 53%. The core is therefore 3,014
+sites (162.76 um) wide, with 1.08 um from the core to each edge. The routed
+slice holds 3,983 um2 of standard cells and 6,471 um2 of macros in
+19,775 um2 of core, 52.9%.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -824,18 +850,19 @@ is 53.5%.
      - Height (um)
      - Area (um2)
    * - Slice
-     - 159.30
+     - 164.92
      - 123.66
-     - 19,699
+     - 20,394
    * - Die
-     - 163.62
-     - 1,077.84
-     - 176,356
+     - 169.24
+     - 1,077.30
+     - 182,319
 
-The die stacks eight slices, six 37-row channels (9.99 um), a band of 103
-rows (27.81 um) for the top's 2,269 um2 of synthesized cells, and one row
-at the south and two at the north. It is one slice wide plus a 2.16 um
-strip on each side.
+The die stacks eight slices, six 37-row channels (9.99 um), a band of 101
+rows (27.27 um) for the top's 2,307 um2 of cells at half density, and one
+row at the south and two at the north. It is one slice wide plus a 2.16 um
+strip on each side. Both areas lie inside the goals of 20,600 and
+184,500 um2, which allow 1% over this outline.
 
 Timing budgets
 --------------

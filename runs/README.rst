@@ -148,6 +148,25 @@ estimate.
      - 0 (sign-off deck)
      - IR within 1.5%, skew 96.8 ps and insertion 594.5 ps at SS (flat), slice pins within 20.2 ps
 
+   * - r15
+     - rob_slice
+     - routed, streamed, whole sign-off run (six entries)
+     - +54.5
+     - 0
+     - +3.6 ps
+     - 0; 0 router violations
+     - 0 (sign-off deck)
+     - die 164.92 x 123.66 um, 52.9% utilization, 17,915 cells at synthesis
+   * - r16
+     - bluegill_rob
+     - routed, streamed, whole sign-off run (six entries)
+     - -50.9
+     - -4,181
+     - -4.4 ps
+     - 0; 0 router violations
+     - see r16
+     - die 169.24 x 1,077.30 um; slice pins within 42.0 ps at SS (extracted); flat setup -133.7 ps, skew 139.0 ps
+
 Records
 -------
 
@@ -163,3 +182,5 @@ Records
    r08_top_cts
    r09_extraction_and_global_route
    r10_return_tag_and_top_views
+   r15_slice_six_entries
+   r16_top_six_entries

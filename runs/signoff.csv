@@ -14,15 +14,15 @@ bluegill_rob,synth_cells,16387
 bluegill_rob,timed_endpoints,20394
 bluegill_rob,wire_length_um,252997
 rob_slice,bench_releases_per_kcycle,942
-rob_slice,cell_area_um2,3690.75
-rob_slice,core_area_um2,19092.5
-rob_slice,die_area_um2,19699
+rob_slice,cell_area_um2,3922.76
+rob_slice,core_area_um2,19774.9
+rob_slice,die_area_um2,20393.5
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.004337
+rob_slice,hold_slack_ns,-0.001203
 rob_slice,period_ns,1.176
-rob_slice,power_mw,38.2948
-rob_slice,setup_slack_ns,0.13129
-rob_slice,synth_cells,17041
-rob_slice,timed_endpoints,20996
-rob_slice,wire_length_um,329560
+rob_slice,power_mw,39.3517
+rob_slice,setup_slack_ns,0.074061
+rob_slice,synth_cells,17907
+rob_slice,timed_endpoints,23268
+rob_slice,wire_length_um,333943
