@@ -1,18 +1,18 @@
 name,figure,value
 bluegill_rob,bench_releases_per_kcycle,942
-bluegill_rob,cell_area_um2,3176.33
-bluegill_rob,core_area_um2,176151
-bluegill_rob,die_area_um2,176356
+bluegill_rob,cell_area_um2,3196.68
+bluegill_rob,core_area_um2,182110
+bluegill_rob,die_area_um2,182318
 bluegill_rob,excepted_endpoints,856
 bluegill_rob,exceptions,14
-bluegill_rob,hold_slack_ns,-0.001975
+bluegill_rob,hold_slack_ns,-0.02759
 bluegill_rob,max_delays_ns,1.176
 bluegill_rob,period_ns,1.176
-bluegill_rob,power_mw,315.186
-bluegill_rob,setup_slack_ns,-0.029488
-bluegill_rob,synth_cells,16387
-bluegill_rob,timed_endpoints,20394
-bluegill_rob,wire_length_um,252997
+bluegill_rob,power_mw,8.91199
+bluegill_rob,setup_slack_ns,-0.053899
+bluegill_rob,synth_cells,16768
+bluegill_rob,timed_endpoints,20582
+bluegill_rob,wire_length_um,268491
 rob_slice,bench_releases_per_kcycle,942
 rob_slice,cell_area_um2,3922.76
 rob_slice,core_area_um2,19774.9

@@ -10,8 +10,9 @@ macro: eight identical lane-slice partitions (`rob_slice`, each with four
 64x256 banks and their 64x21 check memories) in one column, and a shared top
 (`bluegill_rob`) in a central band.
 
-<img src="runs/pictures/bluegill_rob.png" alt="Routed top: eight slices in a column, the band in the middle" height="360">
-<img src="runs/pictures/rob_slice.png" alt="Routed slice: macro columns at the west and east, logic between" height="180">
+<img src="runs/pictures/bluegill_rob.png" alt="Routed top: eight slices in a column with their macros and cells, the band in the middle, and slices 3 and 4 enlarged" width="640">
+
+The full-height pictures of both levels are in `runs/pictures/`.
 
 The documents are in `doc/`: the specification, the interface (ports,
 registers and every collision rule), the partition's ports, integration
@@ -19,59 +20,78 @@ notes and the design-review table. Run records are in `runs/`.
 
 ## State
 
-The design is **not signed off**. The slice signs off: its whole run gives
-SIGNOFF PASS (28 checks, run r09). The top is routed, streamed and run
-through the whole sign-off (run r14), which gives SIGNOFF OPEN: 28 checks
-pass and two stay open: setup on the return tag (-29.3 ps at SS) with 8.7 ps of hold
-at FF on the return data ports, and one router violation where the net to a
-drain-command pin of slice 0 jogs on M6 inside the slice. Flat timing of
-the whole hierarchy misses setup by 68.3 ps at SS and hold by 22.2 ps at FF;
-its insertion delay (594.5 ps) and skew over every sink (96.8 ps) meet
-their limits. `signoff/pending` lists every miss with its figure, and
-`runs/` holds the records.
+The design is **not signed off**. This revision has six conflict-buffer
+entries a slice (RTL freeze at commit `49437b3`, the sizing rule of the
+specification, Floorplan, Outline at RTL freeze), which rebuilt both levels.
+The figures below come from the flow of commit `104379d`: the slice run r15
+and the top run r16, with the whole sign-off and the own checks run on them.
 
-The RTL was frozen at commit `3f173b4`. One change followed, with its
-reason from a report: the bank decision is formed for both outcomes of the
-return's slot lookup (commit `39ab792`, r10), which took the return tag
-from -61.8 ps to -35.0 ps after global routing. The outline that 53% slice
-utilization gives is derived in the specification (Floorplan, Outline at RTL
-freeze): the slice is 159.30 by 123.66 um (19,699 um2) and the die 163.62 by
-1,077.84 um (176,356 um2). The layout figures below come from the flow of
-commit `6b99a99`. SRAM timing rests on typical-only
-views with a 10% derate, so figures through the SRAMs are estimates.
+- `rob_slice` (r15): SIGNOFF FAIL, 26 checks passed. Hold misses by 1.2 ps
+  at FF at one return-data input, and 29 loads of one repair buffer are over
+  the slew limit by up to 26 ps. Both stand in `signoff/pending`.
+- `bluegill_rob` (r16): SIGNOFF FAIL, 26 checks passed. Setup misses by
+  53.9 ps at SS on the return tag (listed as open), and hold by up to 27 ps
+  at one scan input into slice 4 and at FF on 224 endpoints, mostly return
+  data ports into slices 0, 2, 5 and 7, whose clock pins are the latest. The routing check failed only because the pending list still
+  named the M6 jog that r16 removed, and levels failed because the slice's
+  own run said FAIL. The pending list is updated for both.
+- Own checks: scan shift through all 35 chains, layout targets, four-state
+  reset and the four- and two-entry workloads pass. Flat timing fails:
+  setup -133.7 ps at SS on the return tag, skew over every sink 139.0 ps at
+  SS, and the slice pins spread 42.7 ps; hold passes at SS and FF.
+
+The slice outline is 164.92 by 123.66 um (20,394 um2) and the die 169.24
+by 1,077.30 um (182,319 um2), inside the goals of 20,600 and 184,500 um2.
+SRAM timing rests on typical-only views with a 10% derate, so figures
+through the SRAMs are estimates.
 
 Open work, in the order that unblocks most:
 
-- Meet the return tag (-29.3 ps) and hold at the return ports (-8.7 ps at
-  FF at the top, -22.2 ps in flat timing), and the pick budget (R7, r06).
-  The top ECO's clock-pin matching delays the slice pins by up to 30 ps,
-  which took the skew over every sink under 100 ps but costs the return
-  ports that much hold.
-- Keep the net to slice 0's drain-command pin out of the slice's M6 (r14).
-- Narrow the slice tree (76.5 ps at SS against the plan's 35 ps), and
-  balance the band to the slice sinks as flat timing sees them: in context
-  they average 544.2 ps at SS against the band's 508.2 ps, about 50 ps more
-  latency inside the slice than its view records.
+- The return tag misses setup by 53.9 ps at the top and 133.7 ps in flat
+  timing. It has now had three attempts (r10's lookup rework, r14's views,
+  r16's band balance and shorter legs) and is 16 ps worse with six entries.
+  The next step is to move the bank decision one edge later, which changes
+  the cycle table, the models and the slice's data pipeline.
+- The slice's timing views were written from an extraction made afresh in
+  the view session, which gives a mean register latency 56 ps below the
+  final stage's extraction that flat timing and sign-off read (212.6 against
+  268.2 ps at SS). The band was balanced to the lower figure, so in flat
+  timing the slices run 51 ps later than the band. The view stage now reads
+  the final stage's SPEF (commit after `104379d`); the top is to be rebuilt
+  on those views.
+- The slice pins spread 42.0 ps at SS on the extracted wires against 20 ps:
+  the legs with a horizontal run arrive 25 to 40 ps early (r16). The legs
+  need matching on extracted wires, or the same surroundings.
+- Each slice tree spreads 95.5 ps at SS in context against 35 ps (r15,
+  flat timing).
+- Revision A1: the patches, bench, interface section and XOR script are in
+  place; the ECO scripts on the A0 database, the hand-off of both revisions
+  and the release are not done.
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Main clock 850 MHz at SS with OCV, setup | slice +131.3 ps; top -29.3 ps (return tag to the bank decision); flat -68.3 ps | r09, r14 | slice met; top open |
-| Hold at FF | slice +4.3 ps; top -8.7 ps on 296 return data ports; flat -22.2 ps | r09, r14 | slice met; top open |
-| Release pick within 880 ps (R7) | 990 ps from the arrival bits, 1,115 ps through the drained-slot bypass, not measured again since | r05, r06 | open |
-| Insertion delay at most 595 ps, skew 100 ps | insertion at most 594.5 ps (SS), 458.2 ps (TT), 387.7 ps (FF); skew 96.8, 85.0 and 86.2 ps | r14 | met |
-| Slice clock pins within 50 ps at SS and FF (R10) | 20.2 ps at SS, 44.3 ps at FF (extracted) | r14 | met |
-| SLVT at most 32% of cells | slice 0.43%, top 10.2%, block 1.5% | r14 | met |
-| Partition utilization 53%, channels at most 12 um | 53.5% routed; channels 9.97 to 10.04 um | r14 | met |
-| Spares at least 3% of cell area, within 30 um | slice 3.44%, 22.8 um; top 3.27%, 22.7 um (routed) | r14 | met |
-| Static IR drop 3% (1.5% a level) | slice 0.89% at 38.3 mW; top 0.40% at 315 mW | r09, r14 | met |
-| Scan shift through every chain | 35 chains pass on the final netlists of both levels | r14 | met |
-| Sustained release rate, four entries | 942 per 1000 cycles (at least 850) | r03 | met |
-| Sustained release rate, two entries | 945 per 1000 cycles (at least 800) | r03 | met |
+| Main clock 850 MHz at SS with OCV, setup | slice +74.1 ps; top -53.9 ps (return tag to the bank decision); flat -133.7 ps | r15, r16 (sign-off) | slice met; top open |
+| Hold at FF | slice -1.2 ps (sign-off), +3.6 ps (flow); top -27.6 ps at TT and -25.6 ps at FF (scan input into slice 4, return data ports into slice 2); flat +1.5 ps | r15, r16 | flat met; slice and top open |
+| Release pick meets the clock (R7, revised) | +122.8 ps from the arrival bits, +16.6 ps through the drained-slot bypass (30 ps of margin asked) | r16 | met; bypass margin open |
+| Insertion delay at most 595 ps (target 580) | 584.5 ps (SS), 462.3 ps (TT), 395.3 ps (FF) | r16 | limit met; target missed at SS |
+| Skew over every sink at most 100 ps (target 85) | 139.0, 116.5 and 103.5 ps at SS, TT and FF | r16 | open |
+| Slice clock pins within 20 ps at SS and FF | 42.7 ps at SS, 40.1 ps at FF (flat) | r16 | open |
+| SLVT at most 32% of cells | slice 0.36%, top 10.9%, block 1.45% | r15, r16 | met |
+| Slew, capacitance and fanout | slice: 29 pins over the 320 ps slew limit by up to 26 ps; top met | r15, r16 | slice open |
+| Partition utilization 53%, channels at most 12 um | 52.9% routed; channels 9.97 to 10.04 um | r15, r16 | met |
+| Spares at least 3% of cell area, within 30 um | slice 3.78%, 23.1 um; top 3.52%, 22.7 um | r15, r16 | met |
+| Static IR drop 3% (1.5% a level) | slice 0.89% at 39.4 mW; top 0.41% | r15, r16 | met |
+| Scan shift through every chain | 35 chains pass on the final netlists of both levels | r16 | met |
+| Sustained release rate, four entries | 946 per 1000 cycles (at least 850) | `make entries4` | met |
+| Sustained release rate, two entries | 945 per 1000 cycles (at least 800) | `make entries2` | met |
+| Sustained release rate, six entries (sign-off bench) | 942 per 1000 cycles | r15 | met |
+| Every size from 2 to 6 builds and passes | every bench test at each size | `make entries` | met |
 | Uncontended return to release | 6 cycles (at most 9) | r03 | met |
 | Satisfied wait to wake | 1 to 2 cycles (at most 4) | r03 | met |
-| Coverage of lines and branches | 100% and 100% (490 lines, 144 branches), in continuous integration | r03 | met |
-| Cells per slice, planned 20,000 | 17,041 at synthesis | r07 | |
-| Cells at the top, planned 12,000 | 16,395 at synthesis | r10 | over plan, inside the lock's ceiling of 24,000 |
+| Coverage of lines and branches | 100% and 100% (496 lines, 152 branches), in continuous integration | bench at six entries | met |
+| Slice area goal 20,600 um2, die 184,500 um2 | 20,394 and 182,319 um2 | r15, r16 | met |
+| Cells per slice, planned about 18,000 with six entries | 17,915 at synthesis | r15 | |
+| Cells at the top, planned about 16,500 with six entries | 16,776 at synthesis | r16 | |
 
 ## Own checks
 
@@ -83,8 +103,10 @@ input each was seen to fail.
 | --- | --- | --- |
 | `scripts/scan_shift.sh` | A pseudo-random pattern shifted through every chain of both levels in Icarus, length and polarity read from the netlist | the unstitched scan outputs' second drivers, a broken link, a tied scan enable, a wrong chain length |
 | `scripts/check_layout.py` | SLVT share, slice utilization and outline, channels, spare share and reach; writes the spare-cell maps | a tightened limit, three deleted spare clusters, a wider slice, a moved slice |
-| `scripts/flat_timing.sh` | Setup at SS, hold at SS and FF, insertion delay and skew over every sink at SS, TT and FF, slice pin spread and tree skew, in sta on both levels' netlists and SPEF | a missing SPEF, a broken netlist, unannotated nets |
+| `scripts/flat_timing.sh` | Setup at SS, hold at SS and FF, insertion delay (580 ps) and skew over every sink (85 ps) at SS, TT and FF, slice pin spread (20 ps) and tree skew, and each slice's latency in context against its view (5 ps), in sta on both levels' netlists and SPEF | a missing SPEF, a broken netlist, unannotated nets |
 | `scripts/fourstate.sh` | No control output unknown after reset, in Icarus | a copy of the RTL whose `rel_valid` register keeps its value in reset (119 cycles with an unknown control output) |
+| `scripts/entries.sh` | Every bench test and the workload's minimum on a copy of the RTL built with a given number of entries | a minimum above the figure, a size outside 2 to 6, a package line that sets no plain value |
+| `scripts/gds_xor.py` | Placements, base labels and every layer below V1 of two layouts (A0 against A1), metal differences reported | a cell or buffer moved by one site, a changed master, a moved SRAM, a duplicated cell, a removed layer |
 
 ## Using it
 
@@ -101,11 +123,24 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Rumur
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | The whole sign-off of the slice, then of the top, then the project's own checks (scan shift, layout targets and spare-cell maps, flat timing, four-state); takes hours |
 | `make own-checks` | The project's own checks alone, on the final databases |
-| `make entries2` | The sustained workload built with two conflict-buffer entries |
+| `make entries4`, `make entries2`, `make entries` | Every bench test and the workload on copies built with four entries (at least 850), two (at least 800), and each size from 2 to 6 |
+| `make a1-bench` | Revision A1's patches applied to a copy of the RTL and bench in `build/a1`, and every bench test with A1's own run |
+| `make restamp` | Re-dates the stages whose inputs' content matches their keys, so that a fresh checkout over a restored `build/` rebuilds only what changed; `make layout` and `make signoff` run it first |
 | `make fourstate` | Four-state reset simulation in Icarus |
 | `make refcheck` | Bench traces replayed through the Python reference model |
 | `make model` | The Murphi protocol models (outside continuous integration) |
 | `make pictures` | Layout pictures of the latest stage of each level |
 
+Every flow stage writes a key beside its output (for example
+`build/rob_slice/5_place.odb.key`) with the SHA-256 of the output and of
+each prerequisite. `make restamp` reads the rules from make's own database
+and checks the keys in dependency order. A stage whose inputs still match its
+key is given a date that make accepts as current; a stage whose inputs
+changed, and every stage after it, is left for make to rebuild. Run it
+yourself before a single stage target such as `make slice-route`, and
+`python3 flow/lib/stamp.py restamp --dry-run` shows its decisions without
+changing a date. A change to a recipe alone, or to a file that a rule does
+not list (the platform files, the tools), is not seen.
+
 Build products go to `build/`. Continuous integration runs `.ci/run`, which
-calls `make check`.
+calls `make check` and `make entries`.
