@@ -151,18 +151,18 @@ estimate.
    * - r15
      - rob_slice
      - routed, streamed, whole sign-off run (six entries)
-     - +54.5
+     - +74.1
      - 0
-     - +3.6 ps
+     - -1.2 ps (FF, sign-off)
      - 0; 0 router violations
      - 0 (sign-off deck)
      - die 164.92 x 123.66 um, 52.9% utilization, 17,915 cells at synthesis
    * - r16
      - bluegill_rob
      - routed, streamed, whole sign-off run (six entries)
-     - -50.9
-     - -4,181
-     - -4.4 ps
+     - -53.9
+     - -4,592
+     - -27.6 ps (TT, sign-off)
      - 0; 0 router violations
      - see r16
      - die 169.24 x 1,077.30 um; slice pins within 42.0 ps at SS (extracted); flat setup -133.7 ps, skew 139.0 ps
