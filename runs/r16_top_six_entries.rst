@@ -210,3 +210,41 @@ r14's M6 jog, which r16 no longer has, and levels because the slice's own
 run of r15 said FAIL. The pending list was corrected after the run. The
 hold misses at FF are mostly return data ports into slices 0, 2, 5 and 7,
 whose pins are the latest on the extracted wires.
+
+Views from the final extraction
+-------------------------------
+
+After r16 the slice's views were written again with the view stage reading
+the final stage's SPEF (``make`` of the three views on the same slice), and
+flat timing was run again on the same layouts. Only the view latency check
+changes:
+
+.. list-table:: Slice latency in context against its view
+   :header-rows: 1
+
+   * - Corner
+     - View, fresh extraction
+     - View, final SPEF
+     - In context (flat)
+     - Difference now
+   * - SS
+     - 212.6 ps
+     - 268.2 ps
+     - 263.0 to 263.9 ps
+     - -4.3 to -5.2 ps
+   * - TT
+     - 156.4 ps
+     - 200.1 ps
+     - 195.0 to 195.5 ps
+     - -4.6 to -5.1 ps
+   * - FF
+     - 123.7 ps
+     - 160.4 ps
+     - 155.5 to 155.9 ps
+     - -4.5 to -4.9 ps
+
+Slices 1, 3 and 6 stay 0.2 ps over the 5 ps limit at SS and TT. Flat timing
+counts from the first cell inside the slice, so it leaves out the few ps of
+wire between the slice's clock pin and that cell, which the view counts.
+The top of r16 was balanced to the old figures and has not been rebuilt on
+the new views.
