@@ -57,7 +57,8 @@ Open work, in the order that unblocks most:
   final stage's extraction that flat timing and sign-off read (212.6 against
   268.2 ps at SS). The band was balanced to the lower figure, so in flat
   timing the slices run 51 ps later than the band. The view stage now reads
-  the final stage's SPEF (commit after `104379d`); the top is to be rebuilt
+  the final stage's SPEF (commit `f166d7c`), and the slices then sit within
+  4.3 to 5.2 ps of their views at every corner; the top is to be rebuilt
   on those views.
 - The slice pins spread 42.0 ps at SS on the extracted wires against 20 ps:
   the legs with a horizontal run arrive 25 to 40 ps early (r16). The legs
