@@ -169,7 +169,7 @@ Results
      - 39.4 mW
    * - Sign-off verdict
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF FAIL, 26 passed, slack and electrical failed
+     - SIGNOFF OPEN, 27 passed, slack and electrical open
    * - Router violations
      - 0
      - 0

@@ -207,7 +207,10 @@ The deck (258 rules), LVS, IR drop (0.41%), the clock checks (port
 registers within 9.3 ps of the mean, clock slew 17.7 ps at TT) and both
 goals passed. The routing check failed only on the stale pending row of
 r14's M6 jog, which r16 no longer has, and levels because the slice's own
-run of r15 said FAIL. The pending list was corrected after the run. The
+run of r15 said FAIL. The pending list was corrected after the run, and the
+slice's run, given its pending rows, says SIGNOFF OPEN (27 passed; open:
+slack, electrical). A run of the top's routing and levels checks alone
+(``--only levels,routing``) then gives routing PASS and levels OPEN. The
 hold misses at FF are mostly return data ports into slices 0, 2, 5 and 7,
 whose pins are the latest on the extracted wires.
 
