@@ -68,8 +68,13 @@ Open work, in the order that unblocks most:
 - Each slice tree spreads 95.5 ps at SS in context against 35 ps (r15,
   flat timing).
 - Revision A1: the patches, bench, interface section and XOR script are in
-  place; the ECO scripts on the A0 database, the hand-off of both revisions
-  and the release are not done.
+  place. The ECO scripts (`eco/a1_trial.tcl`, `eco/a1_stall.tcl`,
+  `eco/a1_ras.tcl`) were tried only on r14's four-entry top: the trial stall
+  path keeps 546.9 ps at SS, the changes use 17 and 5 spares, and the new
+  logic matches the patched RTL over every input value, but 13 and 4 router
+  violations remain on the touched nets. They are not run by make, not run
+  on r16, and have no equivalence, XOR or sign-off run yet. The hand-off of
+  both revisions and the release are not done.
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
