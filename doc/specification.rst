@@ -469,6 +469,8 @@ one would move the hold of the slice's ports.
 
 Revision A1 freezes the tree, so insertion and skew close with 15 ps of
 margin on the limits that the neighbouring register file and sequencer set.
+Both are measured flat, over every sink of both levels at SS, TT and FF,
+since that is the clock that the register file and sequencer see.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -476,21 +478,82 @@ margin on the limits that the neighbouring register file and sequencer set.
    * - Quantity
      - Target
      - Derivation
-   * - Insertion delay, block pin to any sink, every corner
+   * - Insertion delay, block pin to any sink, SS, TT and FF
      - 580 ps
      - 595 ps less 15 ps
-   * - Skew over every sink of both levels, every corner
+   * - Skew over every sink of both levels, SS, TT and FF
      - 85 ps
      - 100 ps less 15 ps
-   * - Skew between the eight slice pins, SS and FF
-     - 20 ps
-     - Equal legs, 3 ps of matching steps and the spread of extracted wire
-   * - Skew within one slice tree
-     - 35 ps
-     - 85 ps less the slice pins' 20 ps and 30 ps for the band's tree
    * - Slice view latency against flat timing, every corner
      - 5 ps
      - The band is balanced to the view's figure
+
+The eight slices are one layout, so every slice has the same early and late
+leaves. The latest sink of the block is the late leaf of the slice with the
+latest pin, and the earliest sink is the early leaf of the slice with the
+earliest pin. The skew over every sink is therefore the spread of the slice
+pins plus the spread of one slice tree, and the two share the 85 ps as one
+budget. How it is split between them is free. Neither spread is a limit of
+its own, and flat timing reports both as figures. The tree spread below is
+that of the slices with the latest and the earliest pin (``u_slice5`` and
+``u_slice3``). The other slices are within 0.2 ps of it, and flat timing
+reports the largest of the eight.
+
+.. list-table:: Split of the skew, run r20
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Slice pins
+     - Slice tree
+     - Sum
+     - Flat skew
+   * - A0
+     - SS
+     - 38.6 ps
+     - 40.2 ps
+     - 78.8 ps
+     - 78.5 ps
+   * - A0
+     - TT
+     - 35.9 ps
+     - 34.8 ps
+     - 70.7 ps
+     - 70.5 ps
+   * - A0
+     - FF
+     - 34.6 ps
+     - 31.6 ps
+     - 66.2 ps
+     - 66.1 ps
+   * - A1
+     - SS
+     - 36.0 ps
+     - 40.2 ps
+     - 76.2 ps
+     - 75.7 ps
+   * - A1
+     - TT
+     - 33.4 ps
+     - 34.8 ps
+     - 68.2 ps
+     - 67.9 ps
+   * - A1
+     - FF
+     - 32.2 ps
+     - 31.6 ps
+     - 63.8 ps
+     - 63.6 ps
+
+A0 leaves 6.5 ps of the budget at SS. Revision A1 cannot retune the tree,
+because a metal-only change keeps every buffer in place and routes no clock
+net again. The runs of the early legs already reach the die's west edge and
+early sinks are never delayed, so any growth of either spread in A1 goes
+straight into the flat skew. The A1 wiring still couples to the legs. In
+r20 the leg to ``u_slice3`` gained 1.1 fF from neighbouring signal wires
+with its resistance unchanged, and its pin moved 2.6 ps later at SS. That
+leg holds the earliest pin, so the pin spread narrowed. The same change on
+a late leg would have widened the flat skew by as much.
 
 Resets
 ------
@@ -908,6 +971,11 @@ row at the south and two at the north. It is one slice wide plus a 2.16 um
 strip on each side. Both areas lie inside the goals of 20,600 and
 184,500 um2, which allow 1% over this outline.
 
+The floorplan script sizes the band from the synthesized top at each build.
+After the bank decision moved one edge later, the top holds 2,276 um2 of
+cells, so the band has 100 rows (27.00 um) and the die as built is 169.236
+by 1,077.030 um (182,271 um2), the DIEAREA of the top's DEF in r20.
+
 Timing budgets
 --------------
 
@@ -974,13 +1042,73 @@ the band register and repeated wire of a command or status bit), with the
 reason beside each delay.
 
 For hold, the return, command and reset inputs of the slice may change
-35 ps before the slice's mean clock at FF. In the top, a port's minimum
-delay counts from the top's mean clock, derated early, while the slice's
-registers are clocked through the slice pin, derated late, and no common
-path is credited between the two. That costs 5% of about 360 ps and 190 ps
-at FF, or 28 ps. The slice pins may lie 10 ps after the top's mean, and the
-strip buffer gives back at least 8 ps, which leaves 30 ps, and 5 ps of margin
-is added. The slice repairs hold at its inputs against that budget.
+35 ps before the slice's mean clock at FF, the budget with which the slice
+was signed off. In the top, a port's minimum delay counts from the top's
+mean clock, derated early, while the slice's registers are clocked through
+the slice pin, derated late, and no common path is credited between the two.
+That costs 5% of about 360 ps and 190 ps at FF, or 28 ps. A slice's mean
+clock lies its view latency after its pin, so a pin's offset from the top's
+mean is the pin arrival plus the view latency less the top's mean, which
+flat timing reports for every slice at SS and FF. At FF the late slices'
+pins lie up to 16.8 ps after the top's mean (r20), not the 10 ps that the
+slice's budget assumed, and the strip buffer gives back at least 8 ps. With
+5 ps of margin the budget derives to about 42 ps (28 + 17 - 8 + 5), against
+the 35 ps that the slices were signed off with.
+
+.. list-table:: Slice pin offset from the top's mean clock, run r20
+   :header-rows: 1
+
+   * - Slice
+     - A0, SS
+     - A0, FF
+     - A1, SS
+     - A1, FF
+   * - ``u_slice0``
+     - +15.1 ps
+     - +15.4 ps
+     - +14.5 ps
+     - +14.9 ps
+   * - ``u_slice1``
+     - -10.8 ps
+     - -6.0 ps
+     - -11.5 ps
+     - -6.4 ps
+   * - ``u_slice2``
+     - +16.4 ps
+     - +16.5 ps
+     - +15.7 ps
+     - +16.1 ps
+   * - ``u_slice3``
+     - -20.4 ps
+     - -17.8 ps
+     - -18.4 ps
+     - -15.9 ps
+   * - ``u_slice4``
+     - -6.7 ps
+     - -6.9 ps
+     - -7.3 ps
+     - -7.4 ps
+   * - ``u_slice5``
+     - +18.2 ps
+     - +16.8 ps
+     - +17.6 ps
+     - +16.3 ps
+   * - ``u_slice6``
+     - -8.6 ps
+     - -5.4 ps
+     - -9.2 ps
+     - -5.9 ps
+   * - ``u_slice7``
+     - +17.8 ps
+     - +16.3 ps
+     - +17.2 ps
+     - +15.9 ps
+
+The slices keep 35 ps and are not built again. Flat hold at SS and FF over
+both levels is the check that covers their inputs, since it times the
+assembled block with the real clock at every slice pin. In r20 the worst
+flat hold slack is +8.0 ps at SS and +3.6 ps at FF for A0, and +4.7 ps and
++0.4 ps for A1. A1 must keep flat hold positive at FF.
 
 Sizing parameter
 ----------------

@@ -46,7 +46,7 @@ for corner in $corners; do
   wait "${jobs[$corner]}"
   status=$?
   log=$FLAT_OUT/$corner.log
-  grep -E '^flat_timing: (PASS|FAIL|INFO) ' "$log"
+  grep -E '^flat_timing: (PASS|FAIL|INFO|FIGURE) ' "$log"
   if [ $status -eq 124 ]; then
     echo "flat_timing: FAIL $corner timed out after $limit s"
     failed=1

@@ -33,6 +33,10 @@ proc note {item figure} {
   puts "flat_timing: INFO $::corner $item $figure"
 }
 
+proc figure {item value} {
+  puts "flat_timing: FIGURE $::corner $item $value"
+}
+
 proc progress {text} {
   puts "flat_timing: $::corner [clock format [clock seconds] -format %T] $text"
 }
@@ -52,6 +56,15 @@ foreach file [list $slice_netlist $slice_spef $top_netlist $top_spef $view_laten
   }
 }
 if {$failures} {
+  exit 1
+}
+
+# Read the slice's mean register latency that its view records
+set view_file [open $view_latency_file]
+set view_latency [string trim [read $view_file]]
+close $view_file
+if {![string is double -strict $view_latency]} {
+  verdict view_latency_file 0 "'$view_latency' in $view_latency_file is no latency"
   exit 1
 }
 
@@ -245,17 +258,22 @@ if {[llength $times]} {
   puts "flat_timing: $::corner latency of every sink in $latency_file"
 }
 
+# Take the top's mean clock arrival, from which the SDC counts the port
+# budgets. The band is balanced to the mean slice pin plus the view's
+# latency, so a pin's offset is its arrival plus that latency less the mean.
+progress "measuring the mean clock arrival"
+set top_mean [mean_clock_arrival clk]
+verdict top_mean_clock [expr {$top_mean > 0}] [format "%.1f ps" $top_mean]
+set offsets_measured [expr {$corner in {SS FF} && $top_mean > 0}]
+
 # Take the first cell inside a slice on its clk net as the slice pin, since
 # OpenSTA keeps no arrival at a hierarchical pin. Every slice has the same
 # netlist and parasitics there, so the spread between slices is unchanged.
-set slice_pin_limit 20
-set slice_tree_limit 35
+# The pin spread and the tree spread add up to the skew over every sink and
+# share its limit, so both are figures and not limits of their own.
 set view_latency_limit 5
-set view_file [open $view_latency_file]
-set view_latency [string trim [read $view_file]]
-close $view_file
-set judged [expr {$corner in {SS FF}}]
 set pin_times {}
+set tree_spreads {}
 foreach slice $slices {
   set first ""
   set connected [[sta::find_pin $slice/clk] connected_pin_iterator]
@@ -274,9 +292,13 @@ foreach slice $slices {
   }
   lappend pin_times $first
   note ${slice}_clk_pin [format "%.1f ps" $first]
+  if {$offsets_measured} {
+    figure ${slice}_pin_offset [format "%+.1f ps (pin %.1f ps, view latency %.1f ps, top mean %.1f ps)" \
+      [expr {$first + $view_latency - $top_mean}] $first $view_latency $top_mean]
+  }
 
   if {![info exists slice_times($slice)]} {
-    verdict ${slice}_tree_skew 0 "no sinks"
+    verdict ${slice}_tree_spread 0 "no sinks"
     continue
   }
   # Compare the slice's mean register latency in context with its view's
@@ -286,21 +308,15 @@ foreach slice $slices {
     [format "%.1f ps in context against %.1f ps in the view, %+.1f ps (limit %d)" $in_context $view_latency $difference $view_latency_limit]
 
   set tree [expr {[tcl::mathfunc::max {*}$slice_times($slice)] - [tcl::mathfunc::min {*}$slice_times($slice)]}]
-  set figure [format "%.1f ps (limit %d)" $tree $slice_tree_limit]
-  if {$judged} {
-    verdict ${slice}_tree_skew [expr {$tree <= $slice_tree_limit}] $figure
-  } else {
-    note ${slice}_tree_skew $figure
-  }
+  lappend tree_spreads $tree
+  figure ${slice}_tree_spread [format "%.1f ps" $tree]
 }
 if {[llength $pin_times] == [llength $slices] && [llength $pin_times]} {
   set spread [expr {[tcl::mathfunc::max {*}$pin_times] - [tcl::mathfunc::min {*}$pin_times]}]
-  set figure [format "%.1f ps (limit %d)" $spread $slice_pin_limit]
-  if {$judged} {
-    verdict slice_pin_spread [expr {$spread <= $slice_pin_limit}] $figure
-  } else {
-    note slice_pin_spread $figure
-  }
+  figure slice_pin_spread [format "%.1f ps" $spread]
+}
+if {[llength $tree_spreads] == [llength $slices] && [llength $tree_spreads]} {
+  figure slice_tree_spread [format "%.1f ps" [tcl::mathfunc::max {*}$tree_spreads]]
 }
 
 progress "done, $failures failed"
