@@ -5,7 +5,7 @@ TOP_CONFIG := signoff/bluegill_rob.toml
 A1_CONFIG := signoff/bluegill_rob_a1.toml
 SLICE_CONFIG := signoff/rob_slice.toml
 
-.PHONY: all check bench mutants coverage early model refcheck pictures entries entries4 entries2 fourstate clean \
+.PHONY: all check bench mutants coverage early model refcheck refcases pictures entries entries4 entries2 fourstate clean \
   layout handoff handoff-a0 signoff signoff-slice signoff-top signoff-a1 own-checks own-checks-a1
 
 all: check
@@ -36,6 +36,10 @@ early: $(SLICE_BUILD)/4_global_place.odb $(TOP_BUILD)/1_synth.v
 # Bench traces replayed through the reference model
 refcheck:
 	scripts/refcheck.sh
+
+# Record the reference model's own cases in tests/cases again
+refcases:
+	scripts/ref_cases.sh
 
 # Layout pictures of the placed levels
 pictures: $(SLICE_BUILD)/5_place.odb $(TOP_BUILD)/5_place.odb
@@ -77,23 +81,31 @@ handoff: handoff-a0 handoff-a1
 
 handoff-a0: layout $(SLICE_LIBS) $(SLICE_LEF) $(TOP_LIBS)
 	@mkdir -p $(HANDOFF)/rob_slice $(HANDOFF)/bluegill_rob
+	rm -f $(HANDOFF)/rob_slice/*.sdc $(HANDOFF)/bluegill_rob/*.sdc
 	cp $(SLICE_BUILD)/8_final.gds $(HANDOFF)/rob_slice/rob_slice.gds
 	cp $(SLICE_BUILD)/8_final.v $(HANDOFF)/rob_slice/rob_slice.v
 	cp $(SLICE_BUILD)/8_final.spef $(HANDOFF)/rob_slice/rob_slice.spef
 	cp $(SLICE_LEF) $(SLICE_LIBS) $(HANDOFF)/rob_slice/
-	cp $(SLICE_DIR)/func.sdc $(HANDOFF)/rob_slice/rob_slice_func.sdc
-	cp $(SLICE_DIR)/shift.sdc $(HANDOFF)/rob_slice/rob_slice_shift.sdc
 	cp $(TOP_BUILD)/8_final.gds $(HANDOFF)/bluegill_rob/bluegill_rob.gds
 	cp $(TOP_BUILD)/8_final.v $(HANDOFF)/bluegill_rob/bluegill_rob.v
 	cp $(TOP_BUILD)/8_final.spef $(HANDOFF)/bluegill_rob/bluegill_rob.spef
 	cp $(TOP_BUILD)/bluegill_rob.lef $(TOP_LIBS) $(HANDOFF)/bluegill_rob/
-	cp $(TOP_DIR)/func.sdc $(HANDOFF)/bluegill_rob/bluegill_rob_func.sdc
-	cp $(TOP_DIR)/shift.sdc $(HANDOFF)/bluegill_rob/bluegill_rob_shift.sdc
 	$(OPENROAD) -exit -no_init -python scripts/spare_map.py $(SLICE_BUILD)/8_final.odb \
 	  --map $(HANDOFF)/rob_slice/rob_slice_spares.csv
 	$(OPENROAD) -exit -no_init -python scripts/spare_map.py $(TOP_BUILD)/8_final.odb \
 	  --map $(HANDOFF)/bluegill_rob/bluegill_rob_spares.csv
-	@echo "handoff: views in $(HANDOFF)"
+	@codes=""; \
+	OPENROAD=$(OPENROAD) python3 scripts/handoff_sta.py --level rob_slice --views $(HANDOFF)/rob_slice \
+	  --database $(SLICE_BUILD)/8_final.odb --signoff build/signoff/rob_slice \
+	  --out $(HANDOFF)/rob_slice --work build/handoff_sta/rob_slice --jobs 3; \
+	codes="$$codes $$?"; \
+	OPENROAD=$(OPENROAD) python3 scripts/handoff_sta.py --level bluegill_rob --views $(HANDOFF)/bluegill_rob \
+	  --slice-views $(HANDOFF)/rob_slice --database $(TOP_BUILD)/8_final.odb --signoff build/signoff/bluegill_rob \
+	  --out $(HANDOFF)/bluegill_rob --work build/handoff_sta/bluegill_rob --jobs 3; \
+	codes="$$codes $$?"; \
+	for code in $$codes; do [ $$code -eq 0 ] || [ $$code -eq 2 ] || { echo "handoff: FAIL, SDCs in $(HANDOFF)"; exit 1; }; done; \
+	case "$$codes" in *2*) echo "handoff: views and SDCs in $(HANDOFF), timing NOT COMPARED with sign-off (run make handoff after make signoff)";; \
+	  *) echo "handoff: views and SDCs in $(HANDOFF), timing within 1 ps of sign-off or explained";; esac
 
 # Sign-off of both revisions at every level, with the project's own checks.
 # Every run goes on when another fails, and the target fails at the end if

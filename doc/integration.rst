@@ -194,7 +194,8 @@ A0 GDS that the ``rob_slice`` sign-off of run r20 covers.
      - Parasitics extracted with the platform's one set of RC rules, which
        serves every corner
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - Constraints for each mode and corner, with that corner's mean clock
+       arrival written in (see below)
    * - Spare-cell map
      - Cell, place and cluster of every spare cell of A0
        (``rob_slice_spares.csv``, ``bluegill_rob_spares.csv``), and the
@@ -202,3 +203,95 @@ A0 GDS that the ``rob_slice`` sign-off of run r20 covers.
 
 Timing that passes through an SRAM rests on the typical-only macro view with
 a 10% derate, so treat those arcs of the Liberty views as estimates.
+
+Constraints at each corner
+--------------------------
+
+The port budgets above count from the mean arrival of the clock at the
+block's registers, not from the clock pin. That arrival is the insertion
+delay of the block's own tree, so it changes with the corner, and the
+hand-off has one SDC for each level, mode and corner with the mean arrival
+written in as a number. Each input delay is its budget plus the mean
+arrival and each output delay its budget less it, so the delays count from
+the clock edge at the port. Time each SDC with the netlist, the SPEF and
+the Liberty of its own corner. It propagates the clocks itself and reads
+no other file.
+
+.. list-table:: Hand-off SDCs of the macro
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - ``func``
+     - ``bluegill_rob_func_SS.sdc``
+     - ``bluegill_rob_func_TT.sdc``
+     - ``bluegill_rob_func_FF.sdc``
+   * - ``shift``
+     - ``bluegill_rob_shift_SS.sdc``
+     - ``bluegill_rob_shift_TT.sdc``
+     - ``bluegill_rob_shift_FF.sdc``
+
+``rob_slice`` has the same six files (``rob_slice_func_SS.sdc`` and so on),
+and revision A1 has its own six for the top in ``build/handoff/a1/``. Each
+file says on its second line that ``scripts/handoff_sdc.tcl`` generated it.
+``make handoff`` writes them from the final netlist and SPEF, so they are
+never edited by hand.
+
+.. list-table:: Mean clock arrival at the registers (run r20c, on the r20 build)
+   :header-rows: 1
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+   * - ``rob_slice``, ``clk``
+     - 286.880 ps
+     - 209.896 ps
+     - 166.203 ps
+   * - ``bluegill_rob``, ``clk``
+     - 543.032 ps
+     - 422.256 ps
+     - 356.027 ps
+   * - ``bluegill_rob``, ``clk_cfg``
+     - 64.037 ps
+     - 46.505 ps
+     - 36.699 ps
+   * - ``bluegill_rob`` revision A1, ``clk``
+     - 547.842 ps
+     - 425.874 ps
+     - 359.094 ps
+   * - ``bluegill_rob`` revision A1, ``clk_cfg``
+     - 64.041 ps
+     - 46.509 ps
+     - 36.701 ps
+
+The buffers of the tree are faster at FF, so the top's registers are
+clocked 187 ps earlier there than at SS. An SDC that kept the SS number at
+FF would place the outside registers 187 ps late. In run r20c that made the
+top's FF output hold -182.4 ps and its input setup 165 ps worse than signed
+off, so never time one corner with another corner's SDC.
+
+The number is the mean that sign-off measures. Sign-off itself counts
+each budget from the register nearest the mean, and OpenSTA takes that
+register's late arrival for a maximum delay and its early arrival for a
+minimum delay, each with the 5% derate. Against sign-off's figures the
+hand-off SDC therefore gives input slacks that are better, and output
+slacks that are worse, by about half that register's early-to-late spread
+(34 ps at SS and 22 ps at FF on the top). The largest effect is on output
+hold at FF. In run r20c the top's FF output hold is +4.6 ps with the
+hand-off SDC against +26.6 ps signed off in r20, and in revision A1 it
+is +3.8 ps against +25.8 ps. ``make handoff`` prints both figures for every
+port check and fails on a difference over 1 ps that the reference
+register's spread does not account for.
+
+Note that the kit's clock gate views (``ICGx*``) carry a conditional
+CLK-to-GCLK arc with the falling edge only. With ``scan_en`` held at 1 the
+condition is true, and OpenSTA then turns off the gate's unconditional
+arc. In ``shift`` mode plain OpenSTA therefore clocks none of the
+``rob_slice`` registers behind a clock gate (3,974 in run r20c), and the
+paths at those registers are not timed, although sign-off times them. If
+you time ``rob_slice`` in ``shift`` with OpenSTA, use clock gate views in
+which that arc has no condition. The top has no clock gates, and the
+slice's Liberty views hold no case analysis, so they are unaffected.

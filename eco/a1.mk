@@ -162,13 +162,30 @@ a1-xor: $(A1_BUILD)/8_final.xor.rpt
 # A0's spares
 handoff-a1: a1-layout $(A1_BUILD)/8_final.xor.rpt $(A1_BUILD)/bluegill_rob_a1_spares.csv
 	@mkdir -p $(A1_HANDOFF) build/handoff/bluegill_rob
+	rm -f $(A1_HANDOFF)/*.sdc
 	cp $(A1_BUILD)/8_final.gds $(A1_HANDOFF)/bluegill_rob.gds
 	cp $(A1_BUILD)/8_final.v $(A1_HANDOFF)/bluegill_rob.v
 	cp $(A1_BUILD)/8_final.spef $(A1_HANDOFF)/bluegill_rob.spef
 	cp $(A1_BUILD)/bluegill_rob.lef $(A1_LIBS) $(A1_HANDOFF)/
-	cp $(TOP_DIR)/func.sdc $(A1_HANDOFF)/bluegill_rob_func.sdc
-	cp $(TOP_DIR)/shift.sdc $(A1_HANDOFF)/bluegill_rob_shift.sdc
 	cp $(A1_BUILD)/bluegill_rob_a1_spares.csv $(A1_HANDOFF)/
 	$(OPENROAD) -exit -no_init -python scripts/spare_map.py $(A1_SOURCE)/8_final.odb \
 	  --map build/handoff/bluegill_rob/bluegill_rob_spares.csv
-	@echo "handoff: revision A1 views in $(A1_HANDOFF)"
+	@OPENROAD=$(OPENROAD) python3 scripts/handoff_sta.py --level bluegill_rob --views $(A1_HANDOFF) \
+	  --slice-views $(VIEW_BUILD) --database $(A1_BUILD)/8_final.odb --signoff build/signoff/bluegill_rob_a1 \
+	  --name bluegill_rob_a1 --out $(A1_HANDOFF) --work build/handoff_sta/bluegill_rob_a1 --jobs 3; \
+	code=$$?; \
+	case $$code in \
+	  0) echo "handoff: revision A1 views and SDCs in $(A1_HANDOFF), timing within 1 ps of sign-off or explained";; \
+	  2) echo "handoff: revision A1 views and SDCs in $(A1_HANDOFF), timing NOT COMPARED with sign-off (run make handoff-a1 after make signoff-a1)";; \
+	  *) echo "handoff: FAIL, revision A1 SDCs in $(A1_HANDOFF)"; exit 1;; \
+	esac
+
+# Band pictures of A0 and A1 for the run records, the changed nets over the
+# held ones. Without the stages' routed-net lists the script compares the
+# two revisions' wires instead, and says so.
+.PHONY: a1-pictures
+a1-pictures: restamp .WAIT $(A1_SOURCE)/8_final.odb $(A1_BUILD)/8_final.def $(SLICE_LEF) scripts/eco_picture.py
+	@mkdir -p runs/pictures
+	$${PYTHON_EXE:-python3} scripts/eco_picture.py $(A1_SOURCE)/8_final.def $(A1_BUILD)/8_final.def \
+	  runs/pictures/a1_band_before.png runs/pictures/a1_band_after.png --lef $(SLICE_LEF) \
+	  --routed $(A1_BUILD)/a1_stall.routed_nets --routed $(A1_BUILD)/a1_ras.routed_nets
