@@ -51,8 +51,8 @@ $(BUILD_DIR)/%.run: $(BUILD_DIR)/% FORCE
 	@echo "model: $* passed"
 
 # Reference model on its own traces: the first must pass and the second must
-# be rejected. Both were recorded from a build with four entries, then moved
-# by hand to the edges of the decision made one edge after acceptance.
+# be rejected. scripts/ref_cases.sh records both from a bench run with four
+# entries (make refcases).
 CASES_DIR := $(abspath $(MODEL_DIR)/../tests/cases)
 
 .PHONY: ref

@@ -3,8 +3,9 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-work=build/refcheck
-tests="${*:-wait latency protocol conflict ecc}"
+work=${REFCHECK_WORK:-build/refcheck}
+jobs=${REFCHECK_JOBS:-3}
+tests="${*:-wait latency reference protocol conflict ecc}"
 mkdir -p "$work"
 
 # Build the bench on the RTL as it stands
@@ -13,7 +14,7 @@ sources=(rtl/rob_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/rob_pkg.sv ] || sources+=("$file")
 done
-if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module bluegill_rob_tb -Mdir "$work/obj" -o bench "${sources[@]}" tb/models/*.sv \
     tb/rob_ref_pkg.sv tb/bluegill_rob_tb.sv > "$work/build.log" 2>&1; then
   grep -E "%Error" "$work/build.log" | head -20

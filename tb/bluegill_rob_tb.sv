@@ -1893,6 +1893,120 @@ module bluegill_rob_tb;
     cycles(10);
   endtask
 
+  // Short directed run whose trace is the reference model's own test case
+  task automatic test_reference();
+    int slots [SLOTS];
+    int slot;
+    int edge_number;
+    int dropped_before;
+    int buffered_before;
+    logic [31:0] value;
+
+    engine_waves = 0;
+    auto_waves = 0;
+    mem_order = ORDER_ISSUE;
+
+    say("reference: two loads of wave 0 return out of order, a duplicate is dropped and the wait for both wakes");
+    issue(0, KIND_VECTOR_LOAD);
+    cycles(1);
+    issue(0, KIND_VECTOR_LOAD);
+    cycles(1);
+    post_wait(0, 0, 15, 7);
+    cycles(1);
+    if (manual_slots[0].size() != 2) fail("setup: wave 0 did not get two slots");
+    slots[0] = manual_slots[0][0];
+    slots[1] = manual_slots[0][1];
+    manual_slots[0].delete();
+    dropped_before = dropped_count;
+    push_beat_value(0, slots[1], 3'd0, '1, {64{32'h1234_5678}}, edge_count + 1);
+    push_beat_value(0, slots[0], 3'd3, 64'h0000_0000_FFFF_FFFF, {64{32'hCAFE_8001}}, edge_count + 3);
+    push_beat_value(0, slots[0], 3'd3, 64'h0000_0000_FFFF_FFFF, {64{32'hCAFE_8001}}, edge_count + 6);
+    wait_release(0, slots[1], edge_number);
+    cycles(1);
+    expect_wake(0, 1, "wait for both loads");
+    if (dropped_count != dropped_before + 1) fail("setup: the duplicate was not dropped");
+
+    say("reference: a store and a scalar operation complete, and an export completion is refused");
+    issue(1, KIND_VECTOR_STORE);
+    cycles(2);
+    done(DONE_VM, 1);
+    cycles(1);
+    post_wait(1, 0, 15, 7);
+    cycles(2);
+    expect_wake(1, 1, "wait after the store completed");
+    cycles(1);
+    issue(2, KIND_SCALAR);
+    cycles(1);
+    post_wait(2, 63, 0, 7);
+    cycles(4);
+    done(DONE_SM, 2);
+    cycles(2);
+    expect_wake(2, 1, "wait for the scalar operation");
+    cycles(1);
+    done(DONE_EXP, 3);
+    cycles(1);
+    if (!info.done_refused[DONE_EXP]) fail("setup: the export completion was not refused");
+
+    // The beat of wave 2 is accepted one edge after the pick of wave 0, in the same bank
+    say("reference: a return that meets the release read of its bank waits in the conflict buffer");
+    issue(0, KIND_VECTOR_LOAD);
+    cycles(1);
+    issue(2, KIND_VECTOR_LOAD);
+    cycles(2);
+    slots[0] = manual_slots[0].pop_front();
+    slots[2] = manual_slots[2].pop_front();
+    if (bank_of(5'd0, 3'(slots[0])) != bank_of(5'd2, 3'(slots[2]))) fail("setup: waves 0 and 2 do not share a bank");
+    buffered_before = buffered_count;
+    push_beat_value(0, slots[0], 3'd0, '1, {256{8'h0C}}, edge_count + 2);
+    push_beat_value(2, slots[2], 3'd2, '1, {64{32'h0000_00F0}}, edge_count + 5);
+    wait_release(2, slots[2], edge_number);
+    if (buffered_count != buffered_before + 1) fail("setup: the beat of wave 2 was not buffered");
+    cfg_read_reg(ADDR_ID, value);
+
+    say("reference: a single flip is corrected, then a double flip is flagged in slice 0");
+    cfg_write_reg(ADDR_INJECT, 32'h8004_0005);
+    manual_load(3, slot);
+    push_beat_value(3, slot, 3'd0, '1, {64{32'h1111_1111}}, edge_count + 3);
+    wait_release(3, slot, edge_number);
+    if (seen.rel_error !== 8'h00) fail("single flip not corrected");
+    cfg_write_reg(ADDR_INJECT, 32'hC004_0C05);
+    manual_load(3, slot);
+    push_beat_value(3, slot, 3'd0, '1, {64{32'h1111_1111}}, edge_count + 3);
+    wait_release(3, slot, edge_number);
+    if (seen.rel_error !== 8'h01) fail("double flip in slice 0 not flagged");
+
+    say("reference: registers after the traffic");
+    expect_reg(ADDR_STATUS, 32'hA, "DUPLICATE and UNDERFLOW");
+    expect_reg(ADDR_PROTOCOL_ERRORS, 2, "a duplicate and a refused completion");
+    expect_reg(ADDR_ERR_SINGLE, 1, "one corrected release");
+    expect_reg(ADDR_ERR_DOUBLE, 1, "one uncorrectable release");
+    expect_reg(ADDR_RELEASES, 6, "six releases");
+    cfg_write_reg(ADDR_STATUS, 32'h2);
+    expect_reg(ADDR_STATUS, 32'h8, "DUPLICATE cleared");
+    expect_reg(ADDR_WAITING, 0, "no wave waiting");
+    expect_reg(ADDR_INJECT, 32'h4004_0C05, "injection disarmed");
+    expect_reg(ADDR_FULL_CYCLES, 0, "no ring full yet");
+
+    say("reference: wave 4 fills its ring, a ninth load is refused and the returns come back in reverse order");
+    for (int k = 0; k <= SLOTS; k++) begin
+      issue(4, KIND_VECTOR_LOAD);
+      cycles(1);
+      if (k == SLOTS && !info.issue_refused) fail("ninth load accepted");
+    end
+    cycles(1);
+    if (manual_slots[4].size() != SLOTS) fail("setup: wave 4 did not get eight slots");
+    for (int k = 0; k < SLOTS; k++) slots[k] = manual_slots[4][k];
+    manual_slots[4].delete();
+    for (int k = SLOTS - 1; k >= 0; k--)
+      push_beat_value(4, slots[k], 3'd0, k == SLOTS - 1 ? 64'h0F0F_0F0F_0F0F_0F0F : {LANES{1'b1}}, {64{32'h4040_4040 | 32'(k)}},
+                      edge_count + SLOTS - k);
+    wait_release(4, slots[SLOTS-1], edge_number);
+    expect_reg(ADDR_STATUS, 32'hC, "REFUSED and UNDERFLOW");
+    expect_reg(ADDR_PROTOCOL_ERRORS, 3, "the refused load counted");
+    expect_reg(ADDR_RELEASES, 14, "fourteen releases");
+    drain();
+  endtask
+
   // Queue a clear of STATUS (UNEXPECTED and UNDERFLOW) or of PROTOCOL_ERRORS just after a clk_cfg falling edge, and after
   // the given number of cycles drop a beat and refuse a completion at the next edge. The register takes both at one edge,
   // so the flags end alike and the count is 0 or 2 wherever the clear falls. The result is 1 when the clear took them.
@@ -2898,6 +3012,7 @@ module bluegill_rob_tb;
       "conflict": test_conflict();
       "wait": test_wait();
       "latency": test_latency();
+      "reference": test_reference();
       "protocol": test_protocol();
       "ecc": test_ecc();
       "regs": test_regs();
