@@ -5,6 +5,15 @@ source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/lib/hier.tcl
 read_db $build_dir/a1_ras.odb
+
+# Count the nets that the change stages routed again
+set routed {}
+foreach stage {a1_stall a1_ras} {
+  set stream [open $build_dir/$stage.routed_nets]
+  lappend routed {*}[split [string trim [read $stream]] "\n"]
+  close $stream
+}
+puts "eco: [llength [lsort -unique $routed]] nets routed again by the A1 stages"
 read_top_timing_libs
 apply_dont_use
 set_parasitics

@@ -60,8 +60,8 @@ its findings are in `runs/r20_signoff_run.rst`.
   (+4.7 ps at SS, +0.4 ps at FF), insertion (565.9 ps) and skew (75.7 ps)
   and misses on the slice pins (36.0 ps at SS) and trees as A0 does.
 
-The slice outline is 164.92 by 123.66 um (20,394 um2) and the die 169.24
-by 1,077.30 um (182,319 um2), inside the goals of 20,600 and 184,500 um2.
+The slice outline is 164.92 by 123.66 um (20,394 um2) and the die 169.236
+by 1,077.030 um (182,271 um2), inside the goals of 20,600 and 184,500 um2.
 SRAM timing rests on typical-only views with a 10% derate, so figures
 through the SRAMs are estimates.
 
@@ -147,7 +147,7 @@ It is **not signed off**. Its misses, each in `signoff/pending`:
 | Uncontended return to release | 8 cycles (at most 9) | `latency` run, commit `2068ad3` | met |
 | Satisfied wait to wake | one edge after the release or completion (at most 4 cycles), checked at every edge against the bench's reference | `wait` run, commit `2068ad3` | met |
 | Coverage of lines and branches | 100% and 100% (516 lines, 158 branches), in continuous integration | bench at six entries, commit `2068ad3` | met |
-| Slice area goal 20,600 um2, die 184,500 um2 | 20,394 and 182,319 um2 | r20 | met |
+| Slice area goal 20,600 um2, die 184,500 um2 | 20,394 and 182,271 um2 | r20 | met |
 | Cells per slice, planned about 18,000 with six entries | 18,459 at synthesis (the flow's count; 18,451 in sign-off's) | r20 | |
 | Cells at the top, planned about 16,500 with six entries | 16,313 at synthesis | r20 | |
 
