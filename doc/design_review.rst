@@ -307,15 +307,16 @@ requirements and the changed plan alone.
        violations but routed 247 nets again, 10 of them clock nets, and
        moved 43 V1 pads, at least 11 of them on A0 connections.
      - high
-     - The held nets stay special wiring. Before routing, each held wire
-       end and corner near a changed net's path is covered by a routing
-       blockage sized to the end-of-line and corner spacing of its layer,
-       so the rules that the router skips against special wiring are met by
-       construction. The routing check and the deck judge the spliced
-       result. A remaining marker is mended by routing that changed net
-       again with the spot blocked, or by another spare of the cluster.
-       A1's configuration caps ``nets_rerouted`` at the nets that the stages
-       report routing, with no clock net among them.
+     - The held nets stay special wiring. Before routing, each held shape
+       within 0.5 um of a changed net's guides, wire patches included, is
+       covered by a routing blockage of its own size, against which the
+       router applies the LEF's end-of-line and corner rules itself, and
+       held clock wires on M4 and above block the tracks beside them. New
+       pin vias keep those rules against the held shapes by their placement
+       and, where a bare via end still comes near an adjacent line end, by
+       a longer M2. The routing check and the deck judge the spliced
+       result. A1's configuration caps ``nets_rerouted`` at the nets that
+       the stages report routing, with no clock net among them.
      - A1 sign-off (routing, drc, frozen and ``nets_rerouted``) and the
        base-layer XOR (r21)
    * - Q2

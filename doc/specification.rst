@@ -1234,3 +1234,28 @@ A1 is made as follows:
    limits as A0 and a ``[frozen]`` table.
 #. A KLayout XOR of the A0 and A1 layouts shows every layer below V1
    identical.
+
+The change scripts route only the nets that a change creates or reconnects
+and the neighbouring signal nets within 0.5 um of a changed cell that must
+make room for them. No clock or supply net is routed again, and every other
+net keeps its A0 wires and vias. The router moves any routed net whatever
+its wire type, so the other nets are held as special wiring while the
+changed nets route. The router applies only the plain spacing against
+special wiring, so each held shape within 0.5 um of a changed net's global
+route, wire patches included, is held as a routing blockage of its own size
+instead, against which the router applies the technology LEF's end-of-line
+and corner rules. A held clock wire on M4 and above, where the tree's upper
+levels run, also blocks the track on each side of it, so that no changed net
+runs beside it and loads the frozen tree. A new connection to a cell pin is a V1 via whose M1
+enclosure lies inside the pin's M1, placed by the script at a site that
+keeps the LEF's end-to-end and corner spacing to every other net's M2. The
+router sees the via's M2 as a pin, so a bare end of it that still comes
+within the corner spacing of a line end on an adjacent track is lengthened
+along its track past that end. Each stage writes the nets that it routes to
+a list, and A1's configuration caps the sign-off command's ``nets_rerouted``
+at their number.
+
+The command's frozen check counts each new V1 via as an M1 object, since its
+M1 enclosure is an M1 shape. A1's ``[frozen]`` table names the nets of
+those vias as exceptions, each with its place, and the base-layer XOR is the
+check of the M1 mask.

@@ -258,6 +258,51 @@ estimate.
      - 0; 0 router violations
      - not run
      - M1 changed at 43 V1 via pads (stage check and XOR); 247 nets routed again, 10 of them clock nets
+   * - r20c
+     - all levels
+     - hand-off SDCs for each mode and corner on r20's build, timed in plain OpenSTA
+     - not timed
+     - not timed
+     - port hold at FF +4.6 ps (top, hand-off SDC) against +26.6 ps signed off, explained
+     - not routed
+     - not run
+     - means equal to sign-off's to 0.001 ps; every port difference explained by the reference register's early and late arrival
+   * - r20d
+     - bluegill_rob_a1
+     - A1 change stages on r20's A0 database with held shapes as blockages (scratch)
+     - +8.5 (sign-off)
+     - 0
+     - +5.2 ps (FF, sign-off); flat -0.3 ps at FF
+     - 0; routing check 166 to 0
+     - 0 (sign-off deck)
+     - SIGNOFF OPEN only on the frozen M1 row, which the except list then passed; flat hold missed by 0.3 ps on clock coupling
+   * - r21
+     - rob_slice
+     - ``make signoff`` from an empty build: routed, streamed, whole sign-off run
+     - +38.6
+     - 0
+     - +6.4 ps (FF, sign-off)
+     - 0; routing clean
+     - 0 (sign-off deck)
+     - SIGNOFF PASS, 29 checks; the same figures as r20
+   * - r21
+     - bluegill_rob
+     - ``make signoff`` from an empty build: routed, streamed, whole sign-off run
+     - +12.7
+     - 0
+     - +5.5 ps (FF, sign-off)
+     - 0; routing clean
+     - 0 (sign-off deck)
+     - SIGNOFF PASS, 30 checks; flat timing PASS (setup +26.7 ps, hold +3.6 ps at FF, insertion 566.0 ps, skew 78.5 ps)
+   * - r21
+     - bluegill_rob_a1
+     - both ECO stages by ``make signoff-a1 own-checks-a1`` on r21's build after the trial fix, streamed, whole sign-off run
+     - +9.2
+     - 0
+     - +5.8 ps (FF, sign-off); flat +3.9 ps at FF
+     - 0; routing check clean
+     - 0 (sign-off deck)
+     - SIGNOFF PASS, 31 checks; 476 nets routed again, no clock net; XOR of the base layers identical; flat timing PASS
 
 Records
 -------
@@ -279,3 +324,6 @@ Records
    r18_slice_signoff
    r19_later_decision
    r20_signoff_run
+   r20c_handoff
+   r20d_a1_routing
+   r21_signoff_run

@@ -146,3 +146,7 @@ iteration in every trial with the blockages, with 4 threads as with 8 (r20's
 stage with special wiring peaked at 13.6 GB). The route itself does not
 depend on the thread count: the 4-thread trial gave the same violation
 count at every iteration as the 8-thread one.
+
+r21 ran the M4-and-above trial to the end as part of its A1 chain: the
+router ended at 2 violations against blockages, the routing check and the
+deck found none, and flat hold at FF came out at +3.9 ps.
