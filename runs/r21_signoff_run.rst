@@ -201,5 +201,13 @@ Not run or not checked
   script outside the repository held the stage whenever free memory fell
   below its expected peak, and the record and release runs beside it were
   stopped twice and started again. Nothing of this is in ``make signoff``.
-* ``signoff run --record`` and ``--release`` were started after the
-  sign-off runs; their state is given below.
+* ``signoff run --release``: ``rob_slice`` SIGNOFF PASS; ``bluegill_rob``
+  still in its deck when this was written; ``bluegill_rob_a1`` was stopped in its deck, to give
+  the top's release run the cores before the session's end; every check
+  that it had finished passed, and it has no verdict.
+* ``signoff run --record``: ``rob_slice`` recorded (SIGNOFF PASS, its
+  figures equal r20's, so ``runs/signoff.csv`` did not change). The record
+  runs of ``bluegill_rob`` and ``bluegill_rob_a1`` were stopped to free
+  memory and cores for the release runs, and their rows in
+  ``runs/signoff.csv`` are r20's. r21's sign-off runs found every figure
+  within the record tolerance of them.
