@@ -102,8 +102,9 @@ Open work:
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section, with the views that `make handoff`
-builds from it: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an
+Release 1.1 is commit `6fab28b`, with the views that `make handoff` builds
+from it. The commits after it change only configuration comments, the
+records and the documents. The views are the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an
 SDC for each mode and corner for `rob_slice` and `bluegill_rob` (revision
 A0) and for `bluegill_rob` revision A1, with the spare-cell maps.
 It passes every sign-off run and own check of both revisions on r21's build, with A1 from the second `make`, and the release bars on the levels listed under Open work. Release 1.1 is therefore not yet signed off in full: the release bars of A1 and one run of this commit from an empty build remain.
