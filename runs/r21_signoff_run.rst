@@ -201,8 +201,9 @@ Not run or not checked
   script outside the repository held the stage whenever free memory fell
   below its expected peak, and the record and release runs beside it were
   stopped twice and started again. Nothing of this is in ``make signoff``.
-* ``signoff run --release``: ``rob_slice`` SIGNOFF PASS; ``bluegill_rob``
-  still in its deck when this was written; ``bluegill_rob_a1`` was stopped in its deck, to give
+* ``signoff run --release``: ``rob_slice`` SIGNOFF PASS, 29 checks;
+  ``bluegill_rob`` SIGNOFF PASS, 30 checks (its deck took 6,900 s on 3
+  cores); ``bluegill_rob_a1`` was stopped in its deck, to give
   the top's release run the cores before the session's end; every check
   that it had finished passed, and it has no verdict.
 * ``signoff run --record``: ``rob_slice`` recorded (SIGNOFF PASS, its

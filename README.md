@@ -72,8 +72,7 @@ Open work:
   `make signoff` does not yet order the A1 stages after the top's
   sign-off.
 - Release bars: `signoff run --release` on r21's build passes on
-  `rob_slice`; the one on `bluegill_rob` was still in its deck when this
-  was written. The one on `bluegill_rob_a1` passed
+  `rob_slice` and on `bluegill_rob` (SIGNOFF PASS, 29 and 30 checks). The one on `bluegill_rob_a1` passed
   every check that it finished before it was stopped in the deck, to give
   the top's release run the cores before the session's end, and has no
   verdict. `signoff run --record` was run on `rob_slice` (its
