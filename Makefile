@@ -111,9 +111,15 @@ handoff-a0: layout $(SLICE_LIBS) $(SLICE_LEF) $(TOP_LIBS)
 # Every run goes on when another fails, and the target fails at the end if
 # any of them failed. The runs of one level start as soon as its layout is
 # built, so the slice's sign-off runs beside the top's layout.
+# Revision A1 starts after A0's runs have ended, because each of its change
+# stages takes 30 to 36 GB in detailed routing and was killed for memory
+# beside the top's sign-off and flat timing.
 SIGNOFF_JOBS ?= 4
 signoff: restamp .WAIT
-	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-slice signoff-top own-checks signoff-a1 own-checks-a1
+	@status=0; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-slice signoff-top own-checks || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-a1 own-checks-a1 || status=1; \
+	exit $$status
 
 signoff-slice: $(SLICE_BUILD)/8_final.gds $(SLICE_LIBS) $(SLICE_LEF)
 	$(SIGNOFF) run $(SLICE_CONFIG) --out build/signoff/rob_slice > build/signoff_rob_slice.log 2>&1; \
