@@ -318,7 +318,7 @@ requirements and the changed plan alone.
        result. A1's configuration caps ``nets_rerouted`` at the nets that
        the stages report routing, with no clock net among them.
      - A1 sign-off (routing, drc, frozen and ``nets_rerouted``) and the
-       base-layer XOR (r21)
+       base-layer XOR (r21, r22)
    * - Q2
      - The port budgets count from the mean clock arrival, which flat
        timing measures at 527.0 ps at SS and 353.9 ps at FF for A0 (r20).
@@ -332,7 +332,7 @@ requirements and the changed plan alone.
        command's installation read. ``make`` times the hand-off set in plain
        OpenSTA at each corner and compares its worst port slacks with the
        sign-off figures.
-     - That comparison in the hand-off run (r21)
+     - That comparison in the hand-off run (r21, r22)
    * - Q3
      - The slice input hold budget of 35 ps assumed the slice pins at most
        10 ps after the top's mean clock. At FF the late pins lie up to
@@ -346,7 +346,7 @@ requirements and the changed plan alone.
        hold at SS and FF over both levels is the check that covers their
        inputs, and A1 must keep it positive at FF.
      - Flat timing of A0 and A1, hold at SS and FF, with the pin offsets
-       reported (r21). In r20: A0 +8.0 ps at SS and +3.6 ps at FF, A1
+       reported (r21, r22: A0 +8.0 ps at SS and +3.6 ps at FF, A1 +8.9 ps and +3.9 ps). In r20: A0 +8.0 ps at SS and +3.6 ps at FF, A1
        +4.7 ps and +0.4 ps
    * - Q4
      - The eight slices are one layout, so the flat skew is the pin spread
@@ -357,4 +357,4 @@ requirements and the changed plan alone.
      - The two spreads are one budget of 85 ps, reported separately by flat
        timing. The 50 ps and 20 ps pin figures and the 35 ps tree figure
        are no longer limits.
-     - Flat timing's skew check over every sink at SS, TT and FF (r21)
+     - Flat timing's skew check over every sink at SS, TT and FF (r21, r22)

@@ -304,6 +304,34 @@ estimate.
      - 0 (sign-off deck)
      - SIGNOFF PASS, 31 checks; 476 nets routed again, no clock net; XOR of the base layers identical; flat timing PASS
 
+   * - r22
+     - rob_slice
+     - ``make signoff`` from an empty build at ``9eeb881``: routed, streamed, whole sign-off run
+     - +38.6
+     - 0
+     - +6.4 ps (FF, sign-off)
+     - 0; routing clean
+     - 0 (sign-off deck)
+     - SIGNOFF PASS, 29 checks; products equal r21's
+   * - r22
+     - bluegill_rob
+     - ``make signoff`` from an empty build at ``9eeb881``: routed, streamed, whole sign-off run
+     - +12.7
+     - 0
+     - +5.5 ps (FF, sign-off)
+     - 0; routing clean
+     - 0 (sign-off deck)
+     - SIGNOFF PASS, 30 checks; flat timing PASS; products equal r21's
+   * - r22
+     - bluegill_rob_a1
+     - both ECO stages in the same ``make signoff``, after A0's runs; streamed, whole sign-off run
+     - +9.2
+     - 0
+     - +5.8 ps (FF, sign-off); flat +3.9 ps at FF
+     - 0; routing check clean
+     - 0 (sign-off deck)
+     - SIGNOFF PASS, 31 checks; release bars pass; XOR of the base layers identical; flat timing PASS; products equal r21's
+
 Records
 -------
 
@@ -327,3 +355,4 @@ Records
    r20c_handoff
    r20d_a1_routing
    r21_signoff_run
+   r22_signoff_run

@@ -8,7 +8,7 @@ bluegill_rob,exceptions,14
 bluegill_rob,hold_slack_ns,0.005526
 bluegill_rob,max_delays_ns,1.176
 bluegill_rob,period_ns,1.176
-bluegill_rob,power_mw,336.421
+bluegill_rob,power_mw,335.776
 bluegill_rob,setup_slack_ns,0.012655
 bluegill_rob,synth_cells,16305
 bluegill_rob,timed_endpoints,20682
@@ -19,14 +19,14 @@ bluegill_rob_a1,core_area_um2,182065
 bluegill_rob_a1,die_area_um2,182272
 bluegill_rob_a1,excepted_endpoints,860
 bluegill_rob_a1,exceptions,14
-bluegill_rob_a1,hold_slack_ns,0.005567
+bluegill_rob_a1,hold_slack_ns,0.005765
 bluegill_rob_a1,max_delays_ns,1.176
 bluegill_rob_a1,period_ns,1.176
-bluegill_rob_a1,power_mw,335.764
-bluegill_rob_a1,setup_slack_ns,0.017547
+bluegill_rob_a1,power_mw,335.759
+bluegill_rob_a1,setup_slack_ns,0.009218
 bluegill_rob_a1,synth_cells,16351
 bluegill_rob_a1,timed_endpoints,20692
-bluegill_rob_a1,wire_length_um,261845
+bluegill_rob_a1,wire_length_um,261849
 rob_slice,bench_releases_per_kcycle,943
 rob_slice,cell_area_um2,4074.06
 rob_slice,core_area_um2,19774.9

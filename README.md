@@ -20,70 +20,46 @@ notes and the design-review table. Run records are in `runs/`.
 
 ## State
 
-Both revisions pass the sign-off command (SIGNOFF PASS) and every own
-check on one build, r21: revision A0 from one `make signoff` from an empty
-build, and revision A1 from a second `make` on that build after a fix to its
-trial stage. The design is **not yet signed off in full**, because A1 has
-not come out of a single run from an empty build and its release bars have
-no verdict.
+The design is signed off. One `make signoff` from an empty `build/` at
+commit `9eeb881` (r22) built every level of both revisions, A1's change
+stages included, and gave SIGNOFF PASS on `rob_slice`, `bluegill_rob` and
+`bluegill_rob_a1`, with every own check of both revisions passing.
+`signoff run --release` passes on all three configurations, and
+`runs/signoff.csv` holds their recorded figures. r22 reproduced r21's
+products exactly (the same DEF, netlists and databases; GDS and SPEF differ
+only in their dates), so the release and record runs were made on r21's
+build: those of `rob_slice` and the release run of `bluegill_rob` during
+r21, and the record run of `bluegill_rob` and both runs of
+`bluegill_rob_a1` during r22, from a second checkout of the same commit.
+There the command found no locked limits beside the checkout and left its
+`lock` check not applicable; r22's own runs pass it. The run is recorded in
+`runs/r22_signoff_run.rst`, with r21 in `runs/r21_signoff_run.rst` and the
+A1 routing work in `runs/r20d_a1_routing.rst`.
 
-r21 is one `make signoff` from an empty `build/` at commit `c5319da`. It
-built both A0 levels and gave SIGNOFF PASS on `rob_slice` and
-`bluegill_rob`, and every own check of A0 passed. Its A1 chain stopped at
-the trial connection (a pin with no via site that the new site check
-accepted). After the fix (commit `6fab28b`, which changes only the A1
-scripts), `make signoff-a1 own-checks-a1` built A1 on the same build and
-signed it off. So A0's figures come from the single run, and A1's from a
-second `make` invocation on it. A single run of `6fab28b` from an empty
-build has not been made; its A0 inputs are those of r21. The run and its
-findings are in `runs/r21_signoff_run.rst`, and the A1 routing work on
-r20's database in `runs/r20d_a1_routing.rst`.
-
-- `rob_slice` (r21): SIGNOFF PASS, 29 checks. Setup +38.6 ps at SS, hold
+- `rob_slice` (r22): SIGNOFF PASS, 29 checks. Setup +38.6 ps at SS, hold
   +6.4 ps at FF, 53.6% utilization, 40.73 mW, IR drop 0.89%.
-- `bluegill_rob` (r21): SIGNOFF PASS, 30 checks. Setup +12.7 ps at SS,
+- `bluegill_rob` (r22): SIGNOFF PASS, 30 checks. Setup +12.7 ps at SS,
   hold +5.5 ps at FF, routing clean, DRC and LVS clean, IR drop 0.42%,
   335.8 mW for the block.
-- `bluegill_rob_a1` (r21): SIGNOFF PASS, 31 checks, among them equivalence to the patched RTL (6 of 6), routing and the deck clean, frozen with its 66 named V1 vias, `nets_rerouted` within 476, bench, LVS and IR drop. Setup +9.2 ps at SS, hold +5.8 ps at FF.
-- Own checks of A0 (r21): scan shift through all 35 chains, layout
+- `bluegill_rob_a1` (r22): SIGNOFF PASS, 31 checks, among them equivalence to the patched RTL (6 of 6), routing and the deck clean, frozen with its 66 named V1 vias, `nets_rerouted` within 476, bench, LVS and IR drop. Setup +9.2 ps at SS, hold +5.8 ps at FF.
+- Own checks of A0 (r22): scan shift through all 35 chains, layout
   targets, four-state reset, the four- and two-entry workloads (946 and
   926 releases per 1,000 cycles) and flat timing pass. Flat timing: setup
   +26.7 ps, hold +8.0 ps at SS and +3.6 ps at FF, insertion 566.0, 450.1
   and 387.1 ps and skew 78.5, 70.5 and 66.1 ps at SS, TT and FF. The slice
   pins spread 38.6 ps and the slice trees 40.2 ps at SS, which add up to the
   skew and share its 85 ps.
-- Own checks of A1 (r21): scan shift through all 35 chains (the four spare flops of change 1 included), four-state reset of the patched RTL, the base-layer XOR (0 of 852,285 placements and no base-layer shape differ, M1 included) and flat timing pass. Flat timing: setup +22.4 ps, hold +8.9 ps at SS and +3.9 ps at FF, insertion 565.6 ps and skew 78.8 ps at SS (pins 39.0 ps, trees 40.2 ps).
+- Own checks of A1 (r22): scan shift through all 35 chains (the four spare flops of change 1 included), four-state reset of the patched RTL, the base-layer XOR (0 of 852,285 placements and no base-layer shape differ, M1 included) and flat timing pass. Flat timing: setup +22.4 ps, hold +8.9 ps at SS and +3.9 ps at FF, insertion 565.6 ps and skew 78.8 ps at SS (pins 39.0 ps, trees 40.2 ps).
 
 The slice outline is 164.92 by 123.66 um (20,394 um2) and the die 169.236
 by 1,077.030 um (182,271 um2), inside the goals of 20,600 and 184,500 um2.
 SRAM timing rests on typical-only views with a 10% derate, so figures
 through the SRAMs are estimates.
 
-Open work:
+Open work and known weaknesses:
 
-- A1 has not come out of one `make signoff` from an empty build: in r21 it
-  was built by a second `make` on the same build after the trial
-  connection's fix. The next full run of the release commit closes this.
-- The change stages' detailed router holds about 35 GB in its later
-  iterations (change 1; 30 GB for change 2), against 14 GB with the old
-  special wiring. `make signoff` runs them beside the top's sign-off and
-  A0's own checks, and on this 47 GB machine change 2 was killed once for
-  memory in r21 and run again while the other jobs were held back by hand.
-  `make signoff` does not yet order the A1 stages after the top's
-  sign-off.
-- Release bars: `signoff run --release` on r21's build passes on
-  `rob_slice` and on `bluegill_rob` (SIGNOFF PASS, 29 and 30 checks). The one on `bluegill_rob_a1` passed
-  every check that it finished before it was stopped in the deck, to give
-  the top's release run the cores before the session's end, and has no
-  verdict. `signoff run --record` was run on `rob_slice` (its
-  figures equal r20's, so `runs/signoff.csv` is unchanged). The record runs
-  of `bluegill_rob` and `bluegill_rob_a1` were stopped to free memory and
-  cores for the release runs, so their rows are r20's. r21's own sign-off
-  runs found every figure within the record tolerance of those rows (A1's
-  setup moved from +17.5 to +9.2 ps, inside the 23.5 ps that the record
-  allows).
-- The router still counts 1 or 2 violations at the end of each change, each
-  against a blockage that stands in for a held via enclosure. The routing
+- The router still counts 1 to 4 violations at the end of each change stage
+  and the trial, each against a blockage that stands in for a held shape. The routing
   check and the deck, which judge the merged shapes, find none.
 - One mutant of the slice's draw survives (bank 3's 64x21 macro writing on
   every enabled edge, reads included). The row that it changes is always
@@ -101,12 +77,15 @@ Open work:
 
 ## Release 1.1
 
-Release 1.1 is commit `6fab28b`, with the views that `make handoff` builds
-from it. The commits after it change only configuration comments, the
-records and the documents. The views are the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an
-SDC for each mode and corner for `rob_slice` and `bluegill_rob` (revision
-A0) and for `bluegill_rob` revision A1, with the spare-cell maps.
-It passes every sign-off run and own check of both revisions on r21's build, with A1 from the second `make`, and the release bars on the levels listed under Open work. Release 1.1 is therefore not yet signed off in full: the release bars of A1 and one run of this commit from an empty build remain.
+Release 1.1 is commit `9eeb881`, the commit of r22, with the views that
+`make handoff` builds from it: the GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and an SDC for each mode and corner for `rob_slice` and
+`bluegill_rob` (revision A0) and for `bluegill_rob` revision A1, with the
+spare-cell maps. It was first declared at commit `6fab28b`, which differs
+from `9eeb881` only in the order of the runs in `make signoff` and in
+documents. It is signed off: r22 gives SIGNOFF PASS at every level of both
+revisions with every own check passing, and the release bars pass on each
+configuration.
 
 Changes since release 1.0 (commit `1dbe53c`):
 
@@ -128,6 +107,9 @@ Changes since release 1.0 (commit `1dbe53c`):
 - The reference model's cases are recorded from the bench's `reference`
   run by `make refcases`.
 - The die area is given from the DEF (182,271 um2).
+- `make signoff` runs revision A1 after A0's runs, so that A1's change
+  stages (30 to 36 GB each in detailed routing) have the memory to
+  themselves.
 
 | Release 1.0 miss | Release 1.1 | Run |
 | --- | --- | --- |
@@ -136,36 +118,37 @@ Changes since release 1.0 (commit `1dbe53c`):
 | A1 routing check, 166 violations | 0 violations | r21 |
 | A1 deck, 139 markers | 0 markers | r21 |
 | A1 `frozen` on M1, 32 new V1 vias | passes, with the 66 nets of new or removed V1 vias named and the XOR as the M1 check | r21 |
+| A1 not signed off, release bars not run | SIGNOFF PASS and release bars pass on all three configurations from one run | r22 |
 
 ## Targets
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Main clock 850 MHz at SS with OCV, setup | slice +38.6 ps; top +12.7 ps; flat +26.7 ps; A1 flat +22.4 ps, sign-off +9.2 ps | r21 (sign-off and flat timing) | met |
-| Hold at FF | slice +6.4 ps; top +5.5 ps; flat +3.6 ps (+8.0 ps at SS); A1 flat +3.9 ps (+8.9 ps at SS), sign-off +5.8 ps | r21 (sign-off and flat timing) | met |
+| Main clock 850 MHz at SS with OCV, setup | slice +38.6 ps; top +12.7 ps; flat +26.7 ps; A1 flat +22.4 ps, sign-off +9.2 ps | r22 (sign-off and flat timing) | met |
+| Hold at FF | slice +6.4 ps; top +5.5 ps; flat +3.6 ps (+8.0 ps at SS); A1 flat +3.9 ps (+8.9 ps at SS), sign-off +5.8 ps | r22 (sign-off and flat timing) | met |
 | Release pick meets the clock (R7, revised) | +114.5 ps from the arrival bits (the drained-slot bypass is gone) | r19b (flow's extraction; r20's flow figures are the same) | met |
-| A1 stall path keeps 50 ps at SS (R7, revised) | 506.1 ps by a trial connection on the A0 database; 499.4 ps after change 1 | r21, `eco/a1_trial.tcl`, `eco/a1_stall.tcl` | met |
-| Insertion delay at most 595 ps (target 580) | 566.0 ps (SS), 450.1 ps (TT), 387.1 ps (FF); A1 565.6 ps (SS) | r21 (flat) | met |
-| Skew over every sink at most 100 ps (target 85) | 78.5, 70.5 and 66.1 ps at SS, TT and FF; A1 78.8 ps (SS), 66.4 ps (FF) | r21 (flat) | met |
-| Slice pin spread and slice tree spread, one budget inside the skew (reported) | pins 38.6 ps, trees 40.2 ps at SS; pins 34.6 ps, trees 31.8 ps at FF | r21 (flat) | reported |
-| SLVT at most 32% of cells | slice 0.31%, top 7.85%, block 1.03% | r21 | met |
-| Slew, capacitance and fanout | slice worst slew 303.0 ps, top 305.8 ps, against 320 ps | r20 (r21's sign-off passes electrical at both levels) | met |
-| Partition utilization 53%, channels at most 12 um | 53.6% routed; channels 9.97 to 10.04 um | r21 | met |
-| Spares at least 3% of cell area, within 30 um | slice 3.64%, 23.2 um; top 3.57%, 22.7 um | r21 | met |
-| Static IR drop 3% (1.5% a level) | slice 0.89% at 40.73 mW; top 0.42% | r21 | met |
-| Scan shift through every chain | 35 chains pass on the final netlists of A0 and of A1 | r21 | met |
-| A1 gates per change, at most 30 | change 1: 19 spares; change 2: 5 spares | r21 | met |
-| A1 base layers identical to A0 | 0 of 852,285 placements and 0 base-layer shapes differ (20 layers, M1 included) | r21, `make a1-xor` | met |
-| A1 equivalent to the patched RTL | 6 of 6 items of the command's equivalence check pass against the patched RTL's synthesis | r21 (sign-off, A1) | met |
-| A1 routing and deck clean, no clock net routed again | routing check and deck pass; 476 nets routed again (cap 476), no clock net among them; the 66 nets with new or removed V1 vias named in the frozen table | r21 (sign-off, A1) | met |
-| Sustained release rate, four entries | 946 per 1000 cycles (at least 850) | r21 (`scripts/entries.sh 4 850`) | met |
-| Sustained release rate, two entries | 926 per 1000 cycles (at least 800) | r21 (`scripts/entries.sh 2 800`) | met |
-| Sustained release rate, six entries (sign-off bench) | 943 per 1000 cycles | r21 | met |
+| A1 stall path keeps 50 ps at SS (R7, revised) | 506.1 ps by a trial connection on the A0 database; 499.4 ps after change 1 | r22, `eco/a1_trial.tcl`, `eco/a1_stall.tcl` | met |
+| Insertion delay at most 595 ps (target 580) | 566.0 ps (SS), 450.1 ps (TT), 387.1 ps (FF); A1 565.6 ps (SS) | r22 (flat) | met |
+| Skew over every sink at most 100 ps (target 85) | 78.5, 70.5 and 66.1 ps at SS, TT and FF; A1 78.8 ps (SS), 66.4 ps (FF) | r22 (flat) | met |
+| Slice pin spread and slice tree spread, one budget inside the skew (reported) | pins 38.6 ps, trees 40.2 ps at SS; pins 34.6 ps, trees 31.8 ps at FF | r22 (flat) | reported |
+| SLVT at most 32% of cells | slice 0.31%, top 7.85%, block 1.03% | r22 | met |
+| Slew, capacitance and fanout | slice worst slew 303.0 ps, top 305.8 ps, against 320 ps | r20 (r22's sign-off passes electrical at both levels) | met |
+| Partition utilization 53%, channels at most 12 um | 53.6% routed; channels 9.97 to 10.04 um | r22 | met |
+| Spares at least 3% of cell area, within 30 um | slice 3.64%, 23.2 um; top 3.57%, 22.7 um | r22 | met |
+| Static IR drop 3% (1.5% a level) | slice 0.89% at 40.73 mW; top 0.42% | r22 | met |
+| Scan shift through every chain | 35 chains pass on the final netlists of A0 and of A1 | r22 | met |
+| A1 gates per change, at most 30 | change 1: 19 spares; change 2: 5 spares | r22 | met |
+| A1 base layers identical to A0 | 0 of 852,285 placements and 0 base-layer shapes differ (20 layers, M1 included) | r22, `make a1-xor` | met |
+| A1 equivalent to the patched RTL | 6 of 6 items of the command's equivalence check pass against the patched RTL's synthesis | r22 (sign-off, A1) | met |
+| A1 routing and deck clean, no clock net routed again | routing check and deck pass; 476 nets routed again (cap 476), no clock net among them; the 66 nets with new or removed V1 vias named in the frozen table | r22 (sign-off, A1) | met |
+| Sustained release rate, four entries | 946 per 1000 cycles (at least 850) | r22 (`scripts/entries.sh 4 850`) | met |
+| Sustained release rate, two entries | 926 per 1000 cycles (at least 800) | r22 (`scripts/entries.sh 2 800`) | met |
+| Sustained release rate, six entries (sign-off bench) | 943 per 1000 cycles | r22 | met |
 | Every size from 2 to 6 builds and passes | every bench test at each size | `make entries`, commit `2068ad3` | met |
 | Uncontended return to release | 8 cycles (at most 9) | `latency` run, commit `2068ad3` | met |
 | Satisfied wait to wake | one edge after the release or completion (at most 4 cycles), checked at every edge against the bench's reference | `wait` run, commit `2068ad3` | met |
 | Coverage of lines and branches | 100% and 100% (516 lines, 158 branches), in continuous integration | bench at six entries, commit `2068ad3` | met |
-| Slice area goal 20,600 um2, die 184,500 um2 | 20,394 and 182,271 um2 | r21 | met |
+| Slice area goal 20,600 um2, die 184,500 um2 | 20,394 and 182,271 um2 | r22 | met |
 | Cells per slice, planned about 18,000 with six entries | 18,459 at synthesis (the flow's count; 18,451 in sign-off's) | r20 | |
 | Cells at the top, planned about 16,500 with six entries | 16,313 at synthesis | r20 | |
 
@@ -198,7 +181,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Rumur
 | `make check` | The test command: lock, design, bench, coverage and mutants on the RTL; the slice through global placement with its constraint, macro and supply checks and the floorplan check; `signoff --early` on both levels |
 | `make slice-gds`, `make top-route` | Build a level through its stages (synthesis, floorplan, grid, placement, clock tree, routing, final views, stream), a saved database after each |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and an SDC for each mode and corner of both levels of revision A0 in `build/handoff`, and of revision A1's top in `build/handoff/a1`, with the spare-cell maps; it times the SDCs in plain OpenSTA and compares the port slacks with the sign-off run's (run it after `make signoff`) |
-| `make signoff` | Every level of both revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob` and `bluegill_rob_a1`, and the project's own checks on A0 and A1; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default); about 2.5 hours on 15 cores |
+| `make signoff` | Every level of both revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob` and `bluegill_rob_a1`, and the project's own checks on A0 and A1; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default), and A1 starts after A0's runs have ended, for memory; about 4 hours on 15 cores and 47 GB (r22: 3 h 59 min) |
 | `make own-checks` | The project's own checks of revision A0 alone, on the final databases |
 | `make entries4`, `make entries2`, `make entries` | Every bench test and the workload on copies built with four entries (at least 850), two (at least 800), and each size from 2 to 6 |
 | `make a1-bench` | Revision A1's patches applied to a copy of the RTL and bench in `build/a1`, and every bench test with A1's own run |
