@@ -321,7 +321,7 @@ estimate.
      - +5.5 ps (FF, sign-off)
      - 0; routing clean
      - 0 (sign-off deck)
-     - SIGNOFF PASS, 30 checks; flat timing PASS; products equal r21's
+     - SIGNOFF PASS, 30 checks; release bars pass; flat timing PASS; products equal r21's
    * - r22
      - bluegill_rob_a1
      - both ECO stages in the same ``make signoff``, after A0's runs; streamed, whole sign-off run

@@ -133,8 +133,21 @@ with the three sign-off runs:
 Release and record runs
 -----------------------
 
-The release and record runs were made on r21's build from a second checkout
-of ``9eeb881``, while r22 ran, since r22 reproduces r21's products (above).
+The release runs of the top and of A1 were made on r22's build after the
+run, side by side on 7 cores each (commit ``cf74e7d``, which changes only
+documents and ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2956 s
+   SIGNOFF PASS bluegill_rob: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 3180 s
+   SIGNOFF PASS bluegill_rob_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record runs, and a first release run of A1, were made while r22 ran, on
+r21's build from a second checkout of ``9eeb881``, since r22 reproduces
+r21's products (above). There the command found no locked limits beside the
+checkout, so ``lock`` was not applicable in them:
 
 .. code-block:: text
 
@@ -142,13 +155,12 @@ of ``9eeb881``, while r22 ran, since r22 reproduces r21's products (above).
    bluegill_rob_a1 --release:  SIGNOFF PASS bluegill_rob_a1: 30 passed; not applicable: lock, antenna, rebuilt, faults
    bluegill_rob_a1 --record:   SIGNOFF PASS bluegill_rob_a1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-The ``--release`` runs of ``rob_slice`` (29 checks) and ``bluegill_rob``
-(30) passed in r21, and ``rob_slice``'s ``--record`` left its rows unchanged.
-A1's release deck took 6,844 s on 3 cores. ``runs/signoff.csv`` now holds
-r21's figures for ``bluegill_rob`` (335.776 mW in place of r20's 336.421)
-and ``bluegill_rob_a1`` (setup 9.218 ps, hold 5.765 ps, 335.759 mW and
-261,849 um of wire in place of r20's 17.547 ps, 5.567 ps, 335.764 mW and
-261,845 um).
+The ``--release`` run of ``rob_slice`` (29 checks) passed in r21, and its
+``--record`` left its rows unchanged. ``runs/signoff.csv`` now holds r21's
+figures for ``bluegill_rob`` (335.776 mW in place of r20's 336.421) and
+``bluegill_rob_a1`` (setup 9.218 ps, hold 5.765 ps, 335.759 mW and 261,849
+um of wire in place of r20's 17.547 ps, 5.567 ps, 335.764 mW and 261,845
+um). r22's own sign-off runs passed their record checks against the rows before this change, and the release runs above against the new ones.
 
 Before and after
 ----------------
@@ -187,10 +199,8 @@ Before and after
 Not run or not checked
 ----------------------
 
-* The release and record runs of the three configurations ran on r21's
-  build, not on r22's, which has the same products. Run from a second
-  checkout, they could not find the locked limits beside it, so their
-  ``lock`` check was not applicable. r22's own runs passed ``lock``.
+* ``rob_slice``'s release and record runs and the record runs of the top
+  and A1 ran on r21's build, not on r22's, which has the same products.
 * An uncommitted watch script held A1's trial stage for 8 minutes (17:25 to
   17:33) while the record run beside it left less free memory than the
   stage's peak. It changes the stage's start, not its result.

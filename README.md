@@ -25,14 +25,13 @@ commit `9eeb881` (r22) built every level of both revisions, A1's change
 stages included, and gave SIGNOFF PASS on `rob_slice`, `bluegill_rob` and
 `bluegill_rob_a1`, with every own check of both revisions passing.
 `signoff run --release` passes on all three configurations, and
-`runs/signoff.csv` holds their recorded figures. r22 reproduced r21's
-products exactly (the same DEF, netlists and databases; GDS and SPEF differ
-only in their dates), so the release and record runs were made on r21's
-build: those of `rob_slice` and the release run of `bluegill_rob` during
-r21, and the record run of `bluegill_rob` and both runs of
-`bluegill_rob_a1` during r22, from a second checkout of the same commit.
-There the command found no locked limits beside the checkout and left its
-`lock` check not applicable; r22's own runs pass it. The run is recorded in
+`runs/signoff.csv` holds their recorded figures. The release runs of
+`bluegill_rob` (30 checks) and `bluegill_rob_a1` (31) were made on r22's
+build. r22 reproduced r21's products exactly (the same DEF, netlists and
+databases; GDS and SPEF differ only in their dates), so `rob_slice`'s
+release and record runs, made on r21's build during r21, stand for r22's,
+as do the record runs of `bluegill_rob` and `bluegill_rob_a1` on r21's
+build. The run is recorded in
 `runs/r22_signoff_run.rst`, with r21 in `runs/r21_signoff_run.rst` and the
 A1 routing work in `runs/r20d_a1_routing.rst`.
 
