@@ -172,8 +172,8 @@ own-checks-a1: handoff-a1 a1-rtl
 	exit $$status
 
 # Own checks of revision A2, as for A1, with the flop that holds the bit in
-# its chain. The layers from V4 up are compared with A1's, the target for
-# reusing A1's masks; a miss is reported and listed, and fails no run.
+# its chain, and the layers from V4 up of A1 and A2 identical, so that A1's
+# masks from M5 up are used again.
 own-checks-a2: handoff-a2 a2-rtl
 	@status=0; \
 	SCAN_WORK=build/scan_shift_a2 scripts/scan_shift.sh $(SLICE_BUILD)/8_final.v $(A2_BUILD)/8_final.v || status=1; \
@@ -185,7 +185,7 @@ own-checks-a2: handoff-a2 a2-rtl
 	  --out build/flat_timing_a2 || status=1; \
 	FOURSTATE_WORK=build/fourstate_a2 scripts/fourstate.sh $(A2_DIR)/rtl || status=1; \
 	$(MAKE) --no-print-directory $(A2_BUILD)/8_final.upper.rpt || \
-	  echo "a2: TARGET MISSED, layers from V4 up differ from A1's (see $(A2_BUILD)/8_final.upper.rpt and the run record)"; \
+	  { echo "a2: FAIL, layers from V4 up differ from A1's (see $(A2_BUILD)/8_final.upper.rpt)"; status=1; }; \
 	exit $$status
 
 clean:

@@ -1317,21 +1317,37 @@ above M4, so that freeing their inputs leaves the upper masks alone, and
 spares that no supply via stack covers, since the stacks under the M7
 straps leave no room on M3 beside a pin.
 
-Where the router leaves a routed net touching another net, a second stage,
-in an OpenROAD session of its own, routes that net once more with the other
-net's shapes near the spot held as routing blockages and its guides copied
-two layers up, so that such a connection may take M5 or M6 where M2 to M4
-have no room. It keeps the first stage's guides, because a second
-incremental global route in one session rips up the held nets' routes, and
-runs apart because the detailed router keeps the layers of its first call
-in a session. A net that A2 must connect
-and that A1 drew above M4 loses those shapes when it is routed again,
-because the router routes a touched net whole. The nets that differ from V4
-up and the reason for each are given in the run record.
+A second stage, in an OpenROAD session of its own, finishes the route on M2
+to M4:
+
+- A net that A2 must connect and that A1 drew above M4 keeps A1's shapes
+  from V4 up, read from A1's DEF, with every lower shape that still leads to
+  one of its pins. The router routes a touched net whole, so the stage holds
+  the kept shapes and kept pins on a net of their own while it routes. Each
+  V4 via left with nothing below it stands in as a pin on its M4 landing,
+  and the router joins it to the net's new pins on M2 to M4. The kept shapes
+  then join the routed ones on the net again. In A2 this is count 0's next
+  state, which A1 carries across the band on M5 to M7 and which now ends on
+  the count clear's gate instead of the count flop.
+- Where the first stage's router left a routed net touching another net or
+  a supply shape, that net is routed again with every first-stage net within
+  1 um of the spot, on guides widened by 1 um, with the other nets' shapes at
+  the spot held as routing blockages. The spots lie at the pick's band
+  cluster, where the supply's via stacks under the M7 straps leave little
+  room on M3.
+
+The stage keeps the first stage's guides, because a second incremental global
+route in one session rips up the held nets' routes. The detailed router is
+given M2 to M4 alone: given M5 and M6 as well, it took them for 22 of 67 such
+nets although their guides lay on M2 to M4. It runs apart from the first
+stage because the detailed router keeps the layers of its first call in a
+session. The stage fails unless every net that either stage routed has the
+same shapes from V4 up as in A1, read from both DEFs.
 
 The command's ``[frozen]`` table for A2 compares with A1's final database. It
 keeps placement, the base layers, the clock tree, the pins and the outline,
 and the layers M1 and V4 to M7. The nets whose V1 vias A2 adds or removes
 are named as exceptions with A1's reason, and the base-layer XOR against A0
 is the check of the M1 mask. A second XOR compares every layer from V4 up
-with A1's.
+with A1's, so that A1's masks from M5 up, with the V4 cut mask, are used
+again.

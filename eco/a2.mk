@@ -53,7 +53,7 @@ A2_HANDOFF := build/handoff/a2/bluegill_rob
 define a2_stage
 	@mkdir -p $(A2_BUILD)
 	@echo "flow: $(2) of bluegill_rob, revision A2"
-	env BUILD_DIR=$(A2_BUILD) ECO_SOURCE_DIR=$(3) NUM_CORES=$(NUM_CORES) \
+	env BUILD_DIR=$(A2_BUILD) ECO_SOURCE_DIR=$(3) ECO_A1_DEF=$(A2_SOURCE)/8_final.def NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(1) > $(A2_BUILD)/$(2).log 2>&1 \
 	  || { mv -f $@ $@.failed 2>/dev/null; grep -h 'Error\|ERROR\|^eco: FAIL' $(A2_BUILD)/$(2).log; exit 1; }
 	@grep -h '^flow:\|^eco:' $(A2_BUILD)/$(2).log || true
@@ -80,7 +80,7 @@ $(A2_BUILD)/a2_disable.odb: $(A2_SOURCE)/8_final.odb $(A2_SOURCE)/8_final.spef e
 
 # The nets that the first stage left touching another net, routed again in
 # a session of their own
-$(A2_BUILD)/a2_repair.odb: $(A2_BUILD)/a2_disable.odb eco/a2_repair.tcl $(A2_FLOW)
+$(A2_BUILD)/a2_repair.odb: $(A2_BUILD)/a2_disable.odb $(A2_SOURCE)/8_final.def eco/a2_repair.tcl eco/a2_repair_lib.tcl $(A2_FLOW)
 	$(call a2_stage,eco/a2_repair.tcl,a2_repair,$(A2_BUILD))
 	@python3 flow/lib/stamp.py record $@ $^
 

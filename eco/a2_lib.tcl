@@ -393,153 +393,3 @@ proc read_markers {drc_report} {
   }
   return $markers
 }
-
-# Copy each guide of a net on M2 to M4 to the layer two above, so that the
-# router may take M4 to M6 where M2 to M4 leave no room
-proc raise_guides {net} {
-  set tech [[ord::get_db] getTech]
-  set copies {}
-  foreach guide [$net getGuides] {
-    set layer [$guide getLayer]
-    set level [$layer getRoutingLevel]
-    if {$level < 2 || $level > 4} continue
-    set box [$guide getBox]
-    set via_layer [$guide getViaLayer]
-    if {$via_layer ne "NULL"} {
-      set via_layer [$tech findRoutingLayer [expr {[$via_layer getRoutingLevel] + 2}]]
-    }
-    lappend copies [list [$tech findRoutingLayer [expr {$level + 2}]] $via_layer \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  foreach copy $copies {
-    lassign $copy layer via_layer x1 y1 x2 y2 congested
-    set box [odb::Rect]
-    $box init $x1 $y1 $x2 $y2
-    odb::dbGuide_create $net $layer $via_layer $box $congested
-  }
-  return [llength $copies]
-}
-
-# Route again, once, the routed nets that the first stage's router left
-# touching another net or a supply shape, with the shapes of the other net
-# on that layer near the marker held as blockages. The router applies the
-# full rules of the technology LEF to a blockage. On M2 to M4 alone these
-# nets found no room, mostly beside the supply's via stacks under the M7
-# straps, so they may take M4 to M6 too: each guide is copied two layers up,
-# and the connection takes a higher layer where it needs one. This runs in
-# a session of its own, because the detailed router keeps the layers of its
-# first call in a session.
-proc repair_markers {first stage} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set repair {}
-  set spots {}
-  foreach marker [read_markers $first] {
-    lassign $marker kind nets layer x1 y1 x2 y2
-    set routed [lmap name $nets {expr {[dict exists $::eco_routed $name] ? $name : [continue]}}]
-    set others [lmap name $nets {expr {[dict exists $::eco_routed $name] ? [continue] : $name}}]
-    if {![llength $routed] || [llength $nets] < 2} continue
-
-    # Of two routed nets that meet, route again the one with fewer pins and
-    # hold the other, so that the router meets a fixed shape
-    if {[llength $routed] > 1} {
-      set routed [lsort -command {apply {{a b} {
-        set pins_a [llength [[dict get $::eco_routed $a] getITerms]]
-        set pins_b [llength [[dict get $::eco_routed $b] getITerms]]
-        expr {$pins_a != $pins_b ? $pins_a - $pins_b : [string compare $a $b]}
-      }}} $routed]
-      lappend others {*}[lrange $routed 1 end]
-      set routed [lrange $routed 0 0]
-    }
-    foreach name $routed {
-      dict set repair $name [dict get $::eco_routed $name]
-    }
-    lappend spots [list $layer $x1 $y1 $x2 $y2 $others]
-  }
-  if {![dict size $repair]} {
-    puts "eco: no marker between a routed net and another net, nothing to route again"
-    return 0
-  }
-  puts "eco: [dict size $repair] routed nets meet other nets at [llength $spots] markers and are routed again: [dict keys $repair]"
-
-  # Hold the other nets' shapes near each marker as blockages
-  set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-  set blockages {}
-  foreach spot $spots {
-    lassign $spot layer_name x1 y1 x2 y2 others
-    set layer [$tech findLayer $layer_name]
-    set window [grow [list $x1 $y1 $x2 $y2] $reach]
-    foreach name $others {
-      set net [$block findNet $name]
-      set boxes {}
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {![$box isVia]} {
-            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            continue
-          }
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
-          lassign [$box getViaXY] vx vy
-          foreach part [$via getBoxes] {
-            lappend boxes [list [$part getTechLayer] [expr {$vx + [$part xMin]}] [expr {$vy + [$part yMin]}] \
-              [expr {$vx + [$part xMax]}] [expr {$vy + [$part yMax]}]]
-          }
-        }
-      }
-      if {[$net getWire] ne "NULL"} {
-        foreach shape [wire_shapes [$net getWire]] {
-          lappend boxes {*}[shape_boxes $shape]
-        }
-      }
-      foreach box $boxes {
-        lassign $box box_layer bx1 by1 bx2 by2
-        if {$box_layer ne $layer || ![overlaps [list $bx1 $by1 $bx2 $by2] $window]} continue
-        lappend blockages [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
-        set width [expr {min($bx2 - $bx1, $by2 - $by1)}]
-        if {$width > [$layer getWidth]} {
-          [lindex $blockages end] setEffectiveWidth $width
-        }
-      }
-    }
-  }
-  puts "eco: [llength $blockages] blockages hold the other nets' shapes near the markers"
-
-  # Route the nets again with every other net held
-  foreach name {eco_touched eco_m1_before eco_pins_before eco_routed eco_driver_only} {
-    set kept($name) [set ::$name]
-  }
-  set unguided [lmap {name net} $repair {expr {[llength [$net getGuides]] ? [continue] : $name}}]
-  if {[llength $unguided]} {
-    error "eco: nets to route again without guides: $unguided"
-  }
-  set raised 0
-  dict for {name net} $repair {
-    incr raised [raise_guides $net]
-  }
-  puts "eco: $raised guides copied two layers up for the nets routed again"
-  set ::eco_touched $repair
-  set ::a2_keep_guides 1
-  set ::max_routing_layer M6
-  route_touched_nets $::build_dir/$stage.route.drc.rpt 0.5 0
-  set ::max_routing_layer M4
-  set ::a2_keep_guides 0
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-  set ::eco_touched [dict merge $kept(eco_touched) $repair]
-  set ::eco_m1_before [concat $kept(eco_m1_before) $::eco_m1_before]
-  set ::eco_pins_before [concat $kept(eco_pins_before) $::eco_pins_before]
-  set open [lmap {name net} $repair {expr {[$net getWire] eq "NULL" ? $name : [continue]}}]
-  report_check "every net routed again has a route" $open
-  set remaining [read_markers $::build_dir/$stage.route.drc.rpt]
-  puts "eco: the detailed router counted [llength $remaining] violations on the nets routed again"
-  foreach marker $remaining {
-    lassign $marker kind nets layer x1 y1 x2 y2
-    puts [format "eco:   %s %s on %s at (%.3f, %.3f)" $kind [join $nets { and }] $layer \
-      [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
-  }
-  return [expr {[llength $open] > 0}]
-}

@@ -5,6 +5,7 @@ source flow/lib/flow.tcl
 source flow/lib/hier.tcl
 source eco/lib.tcl
 source eco/a2_lib.tcl
+source eco/a2_repair_lib.tcl
 
 set source_dir $::env(ECO_SOURCE_DIR)
 set stage a2_repair
@@ -40,12 +41,13 @@ set ::eco_m1_before {}
 set ::eco_pins_before {}
 puts "eco: [dict size $::eco_routed] nets routed by the first stage"
 
-# Route again the nets that the first stage left touching another net
+# Route again the nets that the first stage left touching another net, and
+# the nets that A1 drew above M4 from A1's shapes there
 set upper_before {}
 dict for {name net} $::eco_routed {
   dict set upper_before $name [upper_layers $net]
 }
-set failures [repair_markers $source_dir/a2_disable.route.drc.rpt $stage]
+set failures [repair_markers $source_dir/a2_disable.route.drc.rpt $stage $::env(ECO_A1_DEF)]
 if {![file exists $build_dir/$stage.route.drc.rpt]} {
   set stream [open $build_dir/$stage.routed_nets w]
   close $stream
@@ -61,6 +63,18 @@ report_upper_nets $upper_before
 
 # Write the stage and time the new paths and A1's stall path at SS
 write_eco_stage $stage
+
+# The masks from V4 up are A1's: compare those shapes of every net that
+# either A2 stage routed with A1's, both read from DEFs
+set names {}
+foreach file [list $source_dir/a2_disable.routed_nets $build_dir/$stage.routed_nets] {
+  set stream [open $file]
+  lappend names {*}[split [string trim [read $stream]] "\n"]
+  close $stream
+}
+set changed [upper_shape_changes $::env(ECO_A1_DEF) $build_dir/$stage.def [lsort -unique $names]]
+report_check "shapes from V4 up equal A1's on the [llength [lsort -unique $names]] nets that A2 routed" $changed
+incr failures [expr {[llength $changed] > 0}]
 refresh_tie_constants
 report_eco_timing A2
 foreach {label net_name} {"A1 stall path" u_pick.stall_clear_n "stall disable path" u_regs.stall_disable_next} {

@@ -338,9 +338,18 @@ estimate.
      - +7.2 (stage timing)
      - 0
      - +5.0 ps (FF, stage timing)
-     - routing check: 2 items at one spot (after 4 items before the repair)
+     - routing check passes, 6 of 6 items (4 items failed before the repair)
      - not run
-     - not signed off; 15 spares, 249 nets routed again, base layers identical to A0 (XOR, attempts 1 and 2), 6 nets differ from A1 from V4 up
+     - not signed off; 15 spares, 249 nets routed again, base layers identical to A0 (XOR), 6 nets differ from A1 from V4 up
+   * - r23b
+     - bluegill_rob_a2
+     - A2's repair stage on r23's first-stage database: count 0's next state keeps A1's shapes from V4 up, the nets at the markers routed again with their neighbours on M2 to M4
+     - +7.2 (stage timing)
+     - 0
+     - +5.0 ps (FF, stage timing)
+     - routing check passes, 6 of 6 items
+     - not run
+     - not signed off; layers from V4 up identical to A1's (XOR, 32 layers; frozen layers V4 to M7 pass), 249 nets routed again
 
 Records
 -------
@@ -367,3 +376,4 @@ Records
    r21_signoff_run
    r22_signoff_run
    r23_a2
+   r23b_a2_upper

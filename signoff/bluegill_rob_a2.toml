@@ -25,12 +25,12 @@ gds = "$a2/8_final.gds"
 start = "$a1/8_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
 layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "the A2 change is built from spare cells left by A1 and rewired through V1 to M4, and through M5 and M6 only where a repaired connection needs them, so that the masks from V1 to M4 are made again; the check counts a new or removed V1 via as an M1 object, since its M1 enclosure is an M1 shape, and every such via below keeps its enclosure inside its pin's M1, which the stage's M1 check confirms, so the M1 mask does not change; scripts/gds_xor.py checks the M1 mask against A0 and the layers from V4 up against A1"
+reason = "the A2 change is built from spare cells left by A1 and rewired through V1 to M4, so that only the masks from V1 to M4 are made again; the check counts a new or removed V1 via as an M1 object, since its M1 enclosure is an M1 shape, and every such via below keeps its enclosure inside its pin's M1, which the stage's M1 check confirms, so the M1 mask does not change; scripts/gds_xor.py checks the M1 mask against A0 and the layers from V4 up against A1"
 
 # The nets whose V1 vias A2 adds or removes, with each via's place. A new
 # via connects a pin of a rerouted net or a spare input, and a removed one
 # is left from a moved via or a tie whose loads moved. Written by
-# scripts/frozen_vias.py from the DEFs of A1 and A2 (r23, final run).
+# scripts/frozen_vias.py from the DEFs of A1 and A2 (r23b).
 except = [
   "_01915_",  # VIA12 new at 139.293 531.171, removed at 139.293 531.207
   "_01975_",  # VIA12 new at 140.805 529.551, removed at 140.805 529.623
@@ -43,13 +43,12 @@ except = [
   "_12580_",  # VIA12 new at 20.655 534.951, removed at 20.655 535.059
   "_13033_",  # VIA12 new at 147.177 539.109
   "spare_band0_low0",  # VIA12 new at 21.681 536.337, removed at 21.681 536.301
-  "spare_band0_low1",  # VIA12 new at 19.305 538.497, new at 20.223 539.037, removed at 19.305 538.461, removed at 20.061 539.073, removed at 20.223 539.073
+  "spare_band0_low1",  # VIA12 new at 19.305 538.497, new at 20.223 539.037, removed at 19.305 538.461, removed at 20.223 539.073
   "spare_band3_low0",  # VIA12 removed at 147.177 539.037
   "spare_band3_low1",  # VIA12 removed at 148.257 537.147
   "u_pick.nonempty_count_clear0",  # VIA12 new at 23.031 533.025
   "u_pick.nonempty_count_clear1",  # VIA12 new at 23.031 538.695
   "u_pick.nonempty_count_clear2",  # VIA12 new at 20.493 538.965
-  "u_pick.nonempty_count_next2",  # VIA12 new at 20.061 539.001
   "u_pick.stall_clear",  # VIA12 new at 23.193 537.651
   "u_pick.stall_clear_n",  # VIA12 new at 22.707 539.235
   "u_pick.stall_disable",  # VIA12 new at 20.223 535.995

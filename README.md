@@ -40,24 +40,28 @@ CONTROL[2] STALL_DISABLE (`doc/specification.rst`, Revision A2), is in
 progress and not signed off. Its interface section, RTL and bench patches,
 the pipeline model's stall runs, its two stages and its sign-off
 configuration are in place. It was built and checked on r22's build as r23
-(`runs/r23_a2.rst`); release 1.2 waits for A2's sign-off and one `make
-signoff` from an empty build with A2 in it.
+(`runs/r23_a2.rst`), and its repair stage was changed and run again as r23b
+(`runs/r23b_a2_upper.rst`), after which A2 differs from A1 only from V1 to
+M4. Release 1.2 waits for A2's sign-off and one `make signoff` from an
+empty build with A2 in it.
 
 - A2 bench (`make a2-bench`, commit `9bdc827`): 12 runs pass in 25 s. The
   sign-off command's bench, coverage (527 of 527 lines, 162 of 162
   branches) and mutants (30 of 30, 20 of 20 control) pass on the A2 RTL.
 - A2 model (`make model`): the two-entry stall runs at thresholds 1 and 2
   find no error (1,439,000 and 1,348,568 states, 41 s each).
-- A2 stages (r23, the scripts of commit `0646a63` on r22's A1): 15
-  spares, next-state logic proved against the patched RTL over every input
-  value, identifier 0xA2, A1's stall path 498.8 ps and the new path 644.0
-  ps of setup slack at SS, top setup +7.2 ps and hold +5.0 ps in the
-  stage's own timing, 249 nets routed again (A1: 476), no clock net among
-  them. The sign-off command's routing check passes (6 of 6 items), and
-  the base-layer XOR against A0 finds 0 of 852,285 placements and no
-  base-layer shape changed. Six nets differ from A1 from V4 up, against
-  the target of none, so the frozen check fails on the six layers from V4
-  to M7 (listed in `signoff/pending`).
+- A2 stages (r23 first stage, the scripts of commit `0646a63` on r22's A1;
+  r23b repair stage): 15 spares, next-state logic proved against the
+  patched RTL over every input value, identifier 0xA2, A1's stall path
+  498.8 ps and the new path 641.5 ps of setup slack at SS, top setup +7.2
+  ps and hold +5.0 ps in the stage's own timing, 249 nets routed again (A1:
+  476), no clock net among them. The sign-off command's routing check
+  passes (6 of 6 items), the base-layer XOR against A0 found 0 of 852,285
+  placements and no base-layer shape changed (r23), and the XOR against A1
+  from V4 up finds every one of those layers identical (32 layers, r23b).
+  In r23, six nets differed from A1 from V4 up; r23b keeps A1's shapes from
+  V4 up on count 0's next state and routes the other five again on M2 to
+  M4 with their neighbours.
 - Own checks of A2 (r23, `make own-checks-a2` at commit `a579c59` with the
   fix to its flop lookup below): scan shift through all 35 chains with the
   bit's flop (`spare_band3_26`) in chain 32, four-state reset of the A2
@@ -92,17 +96,11 @@ Open work and known weaknesses:
 
 - Revision A2 is not signed off. Its whole sign-off run, the comparison
   of its hand-off SDCs with sign-off and the band pictures were not made;
-  r23 ran the routing check, which passes, its own checks, which pass, and
-  the checks that the run record lists. On M2 to
-  M4 alone the router left shorts to the supply's via stacks under the M7
-  straps, which a repair stage clears by routing those nets again with the
-  spots held as blockages and M5 and M6 allowed.
-- A2 misses the target of reusing A1's masks from V4 up by six nets. One,
-  `u_pick.nonempty_count_next0`, cannot keep its shapes: count 0's next
-  state and both of its inputs are carried only on nets that A1 drew on M5
-  to M7, and the router routes a touched net whole (three attempts, r23).
-  The five others are the repaired nets, which took M5 and M6 beside the
-  supply's via stacks.
+  r23 and r23b ran the routing check, which passes, and the frozen check
+  alone. On r23b, frozen passed every layer, V4 to M7 included, and failed
+  only on an except entry and six pending rows that r23b left stale; both
+  are mended, and the check has not been run again. A2's own checks passed
+  on r23's database and have not been run on r23b's.
 - The A2 bench fixes the register clock at nine `clk` periods in its own
   run to know the exact write edge, so it exercises one clock phase there.
   Its clear case catches a count left uncleared only for one occupancy
@@ -198,8 +196,8 @@ Changes since release 1.0 (commit `1dbe53c`):
 | A2 gates, at most 30 | 15 spares | r23, `eco/a2_disable.tcl` | met |
 | A2 base layers identical to A0 | 0 of 852,285 placements and no base-layer shape differ | r23, XOR | met |
 | A2 routing clean, no clock net routed again | routing check passes (6 of 6 items); 249 nets routed again, no clock net | r23 (routing check alone) | met |
-| A1's stall path and A2's new path keep 50 ps at SS | 498.8 ps and 644.0 ps (stage timing) | r23, `eco/a2_repair.tcl` | met |
-| A2 reuses A1's masks from V4 up | 6 nets differ on V4 to M6, one of them also on V6 and M7 | r23 (frozen check and XOR) | missed, listed in `signoff/pending` |
+| A1's stall path and A2's new path keep 50 ps at SS | 498.8 ps and 641.5 ps (stage timing) | r23b, `eco/a2_repair.tcl` | met |
+| A2 reuses A1's masks from V4 up | every layer from V4 up identical to A1's (32 layers; r23: 6 nets differed) | r23b (XOR; frozen layers V4 to M7 pass) | met on r23b; A2 not yet signed off |
 | A2 own checks: scan shift, four-state, flat timing | 35 chains with the new flop; 0 unknown control outputs; setup +23.9 ps, hold +4.2 ps at FF, insertion 565.6 ps, skew 78.8 ps | r23 | met |
 | A2 signed off | whole sign-off run not made | | open |
 | Sustained release rate, four entries | 946 per 1000 cycles (at least 850) | r22 (`scripts/entries.sh 4 850`) | met |
@@ -227,7 +225,7 @@ input each was seen to fail.
 | `scripts/fourstate.sh` | No control output unknown after reset, in Icarus | a copy of the RTL whose `rel_valid` register keeps its value in reset (119 cycles with an unknown control output) |
 | `scripts/entries.sh` | Every bench test and the workload's minimum on a copy of the RTL built with a given number of entries | a minimum above the figure, a size outside 2 to 6, a package line that sets no plain value |
 | `scripts/handoff_sta.py` | Each hand-off SDC timed in plain OpenSTA with the hand-off netlist, SPEF and Liberty; its mean clock arrival and worst port setup and hold against the sign-off run of the same database, within 1 ps or explained by the reference register's early and late arrival | the SS SDC in place of the FF one, the clock delays of one SDC moved by 2 ps, a missing or mismatched sign-off run (not compared, not a pass) |
-| `scripts/gds_xor.py` | Placements, base labels and every layer below V1 of two layouts (A0 against A1 and A2), metal differences reported; with `--layers upper` also every layer from V4 up (A1 against A2) | a cell or buffer moved by one site, a changed master, a moved SRAM, a duplicated cell, a removed layer; in upper mode A2 against A1 of r23's attempt 1 (6 of 32 layers differ), and it passes A1 against itself |
+| `scripts/gds_xor.py` | Placements, base labels and every layer below V1 of two layouts (A0 against A1 and A2), metal differences reported; with `--layers upper` also every layer from V4 up (A1 against A2) | a cell or buffer moved by one site, a changed master, a moved SRAM, a duplicated cell, a removed layer; in upper mode A2 against A1 of r23's attempt 1 and of r23's final run (6 of 32 layers differ), and it passes A1 against itself |
 
 ## Using it
 
@@ -248,7 +246,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Rumur
 | `make a1-bench` | Revision A1's patches applied to a copy of the RTL and bench in `build/a1`, and every bench test with A1's own run |
 | `make a1-layout`, `make a1-xor`, `make own-checks-a1` | Revision A1 built by the ECO stages from A0's final database (`eco/a1_*.tcl`), the base-layer XOR of the two layouts, and A1's own checks (scan shift, flat timing, four-state) |
 | `make a2-bench` | Revision A2's patches applied after A1's to a copy of the RTL and bench in `build/a2`, and the twelve bench runs with A2's own run |
-| `make a2-layout`, `make a2-xor`, `make own-checks-a2` | Revision A2 built by its stage from A1's final database (`eco/a2_disable.tcl`), the base-layer XOR against A0 and the XOR of the layers from V4 up against A1, and A2's own checks (scan shift with the new flop in its chain, flat timing, four-state; the V4-up comparison is reported as the mask target and fails no run) |
+| `make a2-layout`, `make a2-xor`, `make own-checks-a2` | Revision A2 built by its stage from A1's final database (`eco/a2_disable.tcl`), the base-layer XOR against A0 and the XOR of the layers from V4 up against A1, and A2's own checks (scan shift with the new flop in its chain, flat timing, four-state, and the layers from V4 up identical to A1's) |
 | `make restamp` | Re-dates the stages whose inputs' content matches their keys, so that a fresh checkout over a restored `build/` rebuilds only what changed; `make layout` and `make signoff` run it first |
 | `make fourstate` | Four-state reset simulation in Icarus |
 | `make refcheck` | Bench traces replayed through the Python reference model |
