@@ -460,3 +460,40 @@ to U4).
        sign-off of A1 runs beside A2's sign-off and checks, so that the run
        stays within about six hours. The time is measured, not assumed.
      - The run record of A2's first ``make signoff`` from an empty build
+
+Faults found by A2's runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A net that A1 drew above M4 and whose pins A2 changes (count 0's
+       next state) lost its shapes from V4 up, because the router routes a
+       touched net whole, and five nets that the repair stage routed again
+       alone took M5 and M6 beside the supply's via stacks: six nets
+       differed from A1 from V4 up, against the target of none (r23).
+     - medium
+     - The repair stage keeps A1's shapes from V4 up on such a net and
+       routes only from them to its new pins, routes the nets at the
+       markers again with the first stage's nets within 1 um of them on M2
+       to M4 alone, and fails unless every routed net's shapes from V4 up
+       equal A1's (r23b).
+     - The stage's own check, ``frozen`` layers V4 to M7, and the XOR of A1
+       and A2 from V4 up (r24: 32 layers identical)
+   * - W2
+     - The stall disable bit's net runs 132 um across the band from its
+       flop's QN, an SDFHx1, to the pick cluster. Eight load pins see 0.60
+       ns of slew at SS against 0.32 ns, which the sign-off command's
+       ``electrical`` check finds in both modes and at every corner; the
+       stage checks no slew (r24).
+     - high
+     - Open. The first stage is to put a spare buffer on the crossing, as
+       the plan allows, and check the slew of the nets that it builds.
+     - ``electrical``, listed in ``signoff/pending``

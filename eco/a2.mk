@@ -159,5 +159,5 @@ handoff-a2: a2-layout $(A2_BUILD)/8_final.xor.rpt $(A2_BUILD)/bluegill_rob_a2_sp
 a2-pictures: restamp .WAIT $(A2_SOURCE)/8_final.def $(A2_BUILD)/8_final.def $(SLICE_LEF) scripts/eco_picture.py
 	@mkdir -p runs/pictures
 	$${PYTHON_EXE:-python3} scripts/eco_picture.py $(A2_SOURCE)/8_final.def $(A2_BUILD)/8_final.def \
-	  runs/pictures/a2_band_before.png runs/pictures/a2_band_after.png --lef $(SLICE_LEF) \
+	  runs/pictures/a2_band_before.png runs/pictures/a2_band_after.png --lef $(SLICE_LEF) --names A1 A2 \
 	  --routed $(A2_BUILD)/a2_disable.routed_nets --routed $(A2_BUILD)/a2_repair.routed_nets

@@ -350,6 +350,15 @@ estimate.
      - routing check passes, 6 of 6 items
      - not run
      - not signed off; layers from V4 up identical to A1's (XOR, 32 layers; frozen layers V4 to M7 pass), 249 nets routed again
+   * - r24
+     - all four configurations
+     - one ``make signoff`` from an empty build in a fresh clone (``edff862``, moved to ``8a1b5d0`` before A2's stages), 4 h 37 min
+     - +38.6, +12.7, +9.2, +9.3
+     - 0
+     - +6.4, +5.5, +5.8, +5.5 ps (FF, sign-off)
+     - 0; routing checks clean
+     - 0 (sign-off decks)
+     - A0 and A1: SIGNOFF PASS (28, 29 and 30 checks, ``lock`` not applicable in the clone), products equal r22's; A2: SIGNOFF FAIL on ``electrical`` (slew of the bit's band crossing, 0.60 ns against 0.32 ns) and ``record``; frozen 13 of 13 with A1's masks from V4 up reused; every own check of the three revisions passes
 
 Records
 -------
@@ -377,3 +386,4 @@ Records
    r22_signoff_run
    r23_a2
    r23b_a2_upper
+   r24_signoff_run

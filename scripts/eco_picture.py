@@ -1,4 +1,4 @@
-# Revision A1 band pictures
+# Band pictures of a metal-only revision against the one it changes
 import argparse
 import os
 import time
@@ -76,7 +76,7 @@ def changed_nets(arguments):
     after = def_nets(arguments.after_def)
     changed = {name for name in before.keys() | after.keys() if before.get(name) != after.get(name)}
     print(f"eco picture: {len(before)} and {len(after)} nets, {len(changed)} with other wires")
-    return changed, "comparing the A0 and A1 wires"
+    return changed, f"comparing the {arguments.names[0]} and {arguments.names[1]} wires"
 
 
 def read_layout(path, lefs):
@@ -232,12 +232,14 @@ def main():
     parser.add_argument("before_png")
     parser.add_argument("after_png")
     parser.add_argument("--routed", action="append", default=[], metavar="FILE",
-                        help="nets that an A1 stage routed, one a line")
+                        help="nets that a change stage routed, one a line")
     parser.add_argument("--lef", action="append", default=[], help="abstract of a hard block")
     parser.add_argument("--rows", type=int, default=2)
     parser.add_argument("--scale", type=float, default=13.5, help="pixels a micron")
     parser.add_argument("--max-kb", type=int, default=400, help="largest file size")
     parser.add_argument("--margin", type=float, default=1.5, help="microns around the changed wires")
+    parser.add_argument("--names", nargs=2, default=["A0", "A1"], metavar=("BEFORE", "AFTER"),
+                        help="revisions of the two layouts")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -255,7 +257,7 @@ def main():
 
     # Frame the changed wires of both revisions in one window inside the die
     window = db.Box()
-    for (layout, layers), name in zip(revisions, ("A0", "A1")):
+    for (layout, layers), name in zip(revisions, arguments.names):
         box, found = changed_box(layout, layers, changed)
         print(f"eco picture: {name} has M2 to M7 wires of {len(found)} changed nets")
         window += box
@@ -268,7 +270,7 @@ def main():
 
     # Sort each revision's wires in the window
     drawings = []
-    for (layout, layers), name, when in zip(revisions, ("A0", "A1"), ("before", "after")):
+    for (layout, layers), name, when in zip(revisions, arguments.names, ("before", "after")):
         regions, counts = band_regions(layout, layers, changed, window, name)
         title = f"bluegill_rob revision {name}, {when}: {len(changed)} changed nets from {source}"
         drawings.append((regions, counts, title))

@@ -20,57 +20,75 @@ notes and the design-review table. Run records are in `runs/`.
 
 ## State
 
-The design is signed off. One `make signoff` from an empty `build/` at
-commit `9eeb881` (r22) built every level of both revisions, A1's change
-stages included, and gave SIGNOFF PASS on `rob_slice`, `bluegill_rob` and
-`bluegill_rob_a1`, with every own check of both revisions passing.
-`signoff run --release` passes on all three configurations, and
-`runs/signoff.csv` holds their recorded figures. The release runs of
-`bluegill_rob` (30 checks) and `bluegill_rob_a1` (31) were made on r22's
-build. r22 reproduced r21's products exactly (the same DEF, netlists and
-databases; GDS and SPEF differ only in their dates), so `rob_slice`'s
-release and record runs, made on r21's build during r21, stand for r22's,
-as do the record runs of `bluegill_rob` and `bluegill_rob_a1` on r21's
-build. The run is recorded in
-`runs/r22_signoff_run.rst`, with r21 in `runs/r21_signoff_run.rst` and the
-A1 routing work in `runs/r20d_a1_routing.rst`.
+Revisions A0 and A1 are signed off (release 1.1). Revision A2 is built and
+checked but not signed off: its sign-off fails on the slew of one net, and
+release 1.2 is not declared.
 
-Revision A2, a second metal-only change on A1's database that adds
-CONTROL[2] STALL_DISABLE (`doc/specification.rst`, Revision A2), is in
-progress and not signed off. Its interface section, RTL and bench patches,
-the pipeline model's stall runs, its two stages and its sign-off
-configuration are in place. It was built and checked on r22's build as r23
-(`runs/r23_a2.rst`), and its repair stage was changed and run again as r23b
-(`runs/r23b_a2_upper.rst`), after which A2 differs from A1 only from V1 to
-M4. Release 1.2 waits for A2's sign-off and one `make signoff` from an
-empty build with A2 in it.
+One `make signoff` from an empty `build/` in a fresh clone with an empty
+home folder (r24, `runs/r24_signoff_run.rst`) built every level of A0, A1
+and A2 in 4 h 37 min. It started at commit `edff862`; before A2's stages
+began, the clone moved to commit `8a1b5d0`, which changes only A2's repair
+stage, A2's configuration and pending rows, one own-check recipe and
+documents. It gave SIGNOFF PASS on `rob_slice`, `bluegill_rob` and
+`bluegill_rob_a1`, and every own check of the three revisions passed. Its
+A0 and A1 products are byte for byte r22's, the run of release 1.1
+(`runs/r22_signoff_run.rst`). The clone had no locked limits beside it, so
+`lock` was not applicable in that run; `signoff run --release` from the
+project's checkout on r24's build, where `lock` runs, passes on `rob_slice`
+(29 checks), `bluegill_rob` (30) and `bluegill_rob_a1` (31), and their
+record checks find the figures of `runs/signoff.csv` unchanged.
 
+Revision A2 adds CONTROL[2] STALL_DISABLE as a second metal-only change on
+A1's database (`doc/specification.rst`, Revision A2). In r24:
+
+- `bluegill_rob_a2`: SIGNOFF FAIL, 28 checks passed, `electrical` and
+  `record` failed. Among those that pass: equivalence to the A2-patched RTL
+  (6 of 6), frozen (13 of 13: placement, base layers, clock tree, pins,
+  outline, and M1 and V4 to M7 against A1, with 28 nets of new or removed
+  V1 vias named), goals (no cell added, removed, moved or resized; 249 nets
+  routed again within the cap of 249), routing, the deck, LVS, IR drop,
+  bench, coverage and mutants. Setup +9.3 ps at SS, hold +5.5 ps at FF,
+  335.76 mW.
+- `electrical` fails on slew: the bit's net runs 132 um across the band
+  from its flop's QN (an SDFHx1) to the pick cluster, and 8 load pins see
+  0.60 ns at SS against 0.32 ns, in both modes and at every corner. The
+  change needs a spare buffer on that crossing, which its first stage does
+  not place, and the stage checks no slew. This is listed in
+  `signoff/pending` and in the review table (W2).
+- `record` failed because `runs/signoff.csv` had no row for A2. A
+  `--record` run of A2 was started after r24 and had not ended at this
+  commit. A2's `--release` run was not made, since its open slew item fails
+  the release bars by rule.
+- A1's masks from V4 up are reused: the XOR of A1 and A2 finds every layer
+  from V4 up identical (32 layers), and the frozen check passes M5 to M7 and
+  their cuts. In r23, six nets differed there; the repair stage now keeps
+  A1's shapes from V4 up on count 0's next state and routes the nets at the
+  router's markers again with their neighbours on M2 to M4 (r23b,
+  `runs/r23b_a2_upper.rst`).
+- A2 stages: 15 spares, next-state logic proved against the patched RTL
+  over every input value, identifier 0xA2, 249 nets routed again (A1: 476)
+  and no clock net among them; A1's stall path keeps 498.8 ps and the new
+  path 641.5 ps of setup slack at SS. The first stage took 1,737 s and the
+  repair stage 852 s.
+- Own checks of A2 (r24): base-layer XOR against A0 (0 of 852,285
+  placements and no base-layer shape differ), the upper-layer XOR against
+  A1, scan shift through all 35 chains with the bit's flop
+  (`spare_band3_26`) in chain 32, four-state reset of the A2 RTL and flat
+  timing pass. Flat timing: setup +22.7 ps, hold +9.8 ps at SS and +4.0 ps
+  at FF, insertion 565.6, 449.8 and 386.9 ps and skew 78.8, 70.8 and 66.3
+  ps at SS, TT and FF.
+- The hand-off views of A2 (`make handoff` after r24) time within 1 ps of
+  sign-off or as explained, as for A0 and A1. The band pictures
+  `runs/pictures/a2_band_before.png` and `a2_band_after.png` draw the 249
+  nets that A2's stages routed, in A1 and in A2 (r24).
 - A2 bench (`make a2-bench`, commit `9bdc827`): 12 runs pass in 25 s. The
   sign-off command's bench, coverage (527 of 527 lines, 162 of 162
-  branches) and mutants (30 of 30, 20 of 20 control) pass on the A2 RTL.
+  branches) and mutants (30 of 30, 20 of 20 control) pass on the A2 RTL;
+  in r24 those three checks pass again.
 - A2 model (`make model`): the two-entry stall runs at thresholds 1 and 2
   find no error (1,439,000 and 1,348,568 states, 41 s each).
-- A2 stages (r23 first stage, the scripts of commit `0646a63` on r22's A1;
-  r23b repair stage): 15 spares, next-state logic proved against the
-  patched RTL over every input value, identifier 0xA2, A1's stall path
-  498.8 ps and the new path 641.5 ps of setup slack at SS, top setup +7.2
-  ps and hold +5.0 ps in the stage's own timing, 249 nets routed again (A1:
-  476), no clock net among them. The sign-off command's routing check
-  passes (6 of 6 items), the base-layer XOR against A0 found 0 of 852,285
-  placements and no base-layer shape changed (r23), and the XOR against A1
-  from V4 up finds every one of those layers identical (32 layers, r23b).
-  In r23, six nets differed from A1 from V4 up; r23b keeps A1's shapes from
-  V4 up on count 0's next state and routes the other five again on M2 to
-  M4 with their neighbours.
-- Own checks of A2 (r23, `make own-checks-a2` at commit `a579c59` with the
-  fix to its flop lookup below): scan shift through all 35 chains with the
-  bit's flop (`spare_band3_26`) in chain 32, four-state reset of the A2
-  RTL, and flat timing pass. Flat timing: setup +23.9 ps, hold +11.2 ps at
-  SS and +4.2 ps at FF, insertion 565.6, 449.8 and 386.9 ps and skew 78.8,
-  70.8 and 66.3 ps at SS, TT and FF (pins 39.0 ps, trees 40.2 ps at SS).
-  The recipe's lookup of the flop read the spare map's CRLF line ends as
-  part of the last field and reported no flop; it is fixed, and the check
-  was run again by hand on the same files.
+
+Figures of A0 and A1 below are r22's; r24 gave the same.
 
 - `rob_slice` (r22): SIGNOFF PASS, 29 checks. Setup +38.6 ps at SS, hold
   +6.4 ps at FF, 53.6% utilization, 40.73 mW, IR drop 0.89%.
@@ -94,13 +112,10 @@ through the SRAMs are estimates.
 
 Open work and known weaknesses:
 
-- Revision A2 is not signed off. Its whole sign-off run, the comparison
-  of its hand-off SDCs with sign-off and the band pictures were not made;
-  r23 and r23b ran the routing check, which passes, and the frozen check
-  alone. On r23b, frozen passed every layer, V4 to M7 included, and failed
-  only on an except entry and six pending rows that r23b left stale; both
-  are mended, and the check has not been run again. A2's own checks passed
-  on r23's database and have not been run on r23b's.
+- Revision A2 is not signed off: `electrical` fails on the slew of the
+  bit's 132 um band crossing (above). The next step is a spare buffer on
+  the crossing in the first stage, with a slew check of the nets that the
+  stage builds, and one more A2 run; release 1.2 waits for it.
 - The A2 bench fixes the register clock at nine `clk` periods in its own
   run to know the exact write edge, so it exercises one clock phase there.
   Its clear case catches a count left uncleared only for one occupancy
@@ -193,13 +208,13 @@ Changes since release 1.0 (commit `1dbe53c`):
 | A1 base layers identical to A0 | 0 of 852,285 placements and 0 base-layer shapes differ (20 layers, M1 included) | r22, `make a1-xor` | met |
 | A1 equivalent to the patched RTL | 6 of 6 items of the command's equivalence check pass against the patched RTL's synthesis | r22 (sign-off, A1) | met |
 | A1 routing and deck clean, no clock net routed again | routing check and deck pass; 476 nets routed again (cap 476), no clock net among them; the 66 nets with new or removed V1 vias named in the frozen table | r22 (sign-off, A1) | met |
-| A2 gates, at most 30 | 15 spares | r23, `eco/a2_disable.tcl` | met |
-| A2 base layers identical to A0 | 0 of 852,285 placements and no base-layer shape differ | r23, XOR | met |
-| A2 routing clean, no clock net routed again | routing check passes (6 of 6 items); 249 nets routed again, no clock net | r23 (routing check alone) | met |
-| A1's stall path and A2's new path keep 50 ps at SS | 498.8 ps and 641.5 ps (stage timing) | r23b, `eco/a2_repair.tcl` | met |
-| A2 reuses A1's masks from V4 up | every layer from V4 up identical to A1's (32 layers; r23: 6 nets differed) | r23b (XOR; frozen layers V4 to M7 pass) | met on r23b; A2 not yet signed off |
-| A2 own checks: scan shift, four-state, flat timing | 35 chains with the new flop; 0 unknown control outputs; setup +23.9 ps, hold +4.2 ps at FF, insertion 565.6 ps, skew 78.8 ps | r23 | met |
-| A2 signed off | whole sign-off run not made | | open |
+| A2 gates, at most 30 | 15 spares | r24, `eco/a2_disable.tcl` | met |
+| A2 base layers identical to A0 | 0 of 852,285 placements and no base-layer shape differ | r24, XOR | met |
+| A2 routing clean, no clock net routed again | routing check (6 of 6 items) and deck pass; 249 nets routed again, no clock net | r24 (sign-off) | met |
+| A1's stall path and A2's new path keep 50 ps at SS | 498.8 ps and 641.5 ps (stage timing) | r24, `eco/a2_repair.tcl` | met |
+| A2 reuses A1's masks from V4 up | every layer from V4 up identical to A1's (32 layers; r23: 6 nets differed) | r24 (XOR, and the frozen check's layers V4 to M7) | met |
+| A2 own checks: scan shift, four-state, flat timing | 35 chains with the new flop; 0 unknown control outputs; setup +22.7 ps, hold +4.0 ps at FF, insertion 565.6 ps, skew 78.8 ps | r24 | met |
+| A2 signed off | SIGNOFF FAIL: `electrical`, slew of 0.60 ns at SS against 0.32 ns on 8 pins of the bit's band crossing; `record` before A2's first row | r24 | open |
 | Sustained release rate, four entries | 946 per 1000 cycles (at least 850) | r22 (`scripts/entries.sh 4 850`) | met |
 | Sustained release rate, two entries | 926 per 1000 cycles (at least 800) | r22 (`scripts/entries.sh 2 800`) | met |
 | Sustained release rate, six entries (sign-off bench) | 943 per 1000 cycles | r22 | met |
@@ -240,7 +255,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Rumur
 | `make check` | The test command: lock, design, bench, coverage and mutants on the RTL; the slice through global placement with its constraint, macro and supply checks and the floorplan check; `signoff --early` on both levels |
 | `make slice-gds`, `make top-route` | Build a level through its stages (synthesis, floorplan, grid, placement, clock tree, routing, final views, stream), a saved database after each |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and an SDC for each mode and corner of both levels of revision A0 in `build/handoff`, and of the top of revisions A1 and A2 in `build/handoff/a1` and `build/handoff/a2`, with the spare-cell maps; it times the SDCs in plain OpenSTA and compares the port slacks with the sign-off run's (run it after `make signoff`) |
-| `make signoff` | Every level of the three revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2`, and the project's own checks on A0, A1 and A2; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default). A1's change stages run after A0's runs, then A2's stage beside A1's own checks, then the sign-off of A1 and A2 with A2's own checks, for memory. A0 and A1 took 3 h 59 min in r22 and 4 h 57 min in a clean-checkout run of release 1.1; the time varies from run to run, and the run with A2 has not been timed yet (A2's two stages took 32 to 42 min in r23) |
+| `make signoff` | Every level of the three revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2`, and the project's own checks on A0, A1 and A2; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default). A1's change stages run after A0's runs, then A2's stage beside A1's own checks, then the sign-off of A1 and A2 with A2's own checks, for memory. The time varies from run to run: A0, A1 and A2 took 4 h 37 min in r24 (a fresh clone, 15 cores); A0 and A1 alone took 3 h 59 min in r22 and 4 h 57 min in a clean-checkout run of release 1.1 |
 | `make own-checks` | The project's own checks of revision A0 alone, on the final databases |
 | `make entries4`, `make entries2`, `make entries` | Every bench test and the workload on copies built with four entries (at least 850), two (at least 800), and each size from 2 to 6 |
 | `make a1-bench` | Revision A1's patches applied to a copy of the RTL and bench in `build/a1`, and every bench test with A1's own run |
