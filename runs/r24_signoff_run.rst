@@ -174,7 +174,16 @@ Their ``record`` checks passed (15, 16 and 16 items), so the figures of
 The top's and A1's runs took 5,205 and 5,289 s, the deck most of it.
 
 ``bluegill_rob_a2`` was run once with ``--record``, after the A2 slew row
-was added to ``signoff/pending``, to write A2's first row; it had not ended when this record was written.
+was added to ``signoff/pending``, to write A2's first row. It took 5,270 s
+and gave SIGNOFF OPEN: every check passes but ``electrical``, which stands
+open under its pending row, with ``lock`` run and passed:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1921 s
+   SIGNOFF OPEN bluegill_rob_a2 (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+The row holds r24's figures (setup 9.286 ps, hold 5.52 ps, 335.76 mW).
 Its ``--release`` run was not made: an open item fails the release bars by
 rule, and A2's slew is open.
 

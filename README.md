@@ -56,9 +56,10 @@ A1's database (`doc/specification.rst`, Revision A2). In r24:
   not place, and the stage checks no slew. This is listed in
   `signoff/pending` and in the review table (W2).
 - `record` failed because `runs/signoff.csv` had no row for A2. A
-  `--record` run of A2 was started after r24 and had not ended at this
-  commit. A2's `--release` run was not made, since its open slew item fails
-  the release bars by rule.
+  `--record` run of A2 from the project's checkout after r24 wrote it and
+  gave SIGNOFF OPEN: 29 checks passed, `lock` among them, and
+  `electrical` open under its pending row. A2's `--release` run was not
+  made, since its open slew item fails the release bars by rule.
 - A1's masks from V4 up are reused: the XOR of A1 and A2 finds every layer
   from V4 up identical (32 layers), and the frozen check passes M5 to M7 and
   their cuts. In r23, six nets differed there; the repair stage now keeps
