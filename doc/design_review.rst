@@ -494,6 +494,13 @@ Faults found by A2's runs
        ``electrical`` check finds in both modes and at every corner; the
        stage checks no slew (r24).
      - high
-     - Open. The first stage is to put a spare buffer on the crossing, as
-       the plan allows, and check the slew of the nets that it builds.
-     - ``electrical``, listed in ``signoff/pending``
+     - The first stage drives the crossing from a spare BUFx2 of the band
+       cluster nearest the point a third of the way from the flop
+       (``spare_band2_48``, 44.7 um from it), and fails when a pin on a net
+       that it built or routed again has more than 320 ps of slew; the
+       final stage fails on any pin over its slew, capacitance or fanout
+       limit. Both checks were seen to fail on r24's databases (8 pins,
+       up to 591.7 ps). The buffer's tie net, whose branch to the buffer
+       A1 drew through M5, takes A1's shapes less that branch in the
+       repair stage (r25).
+     - The first stage's slew check, ``electrical`` (r25)

@@ -1302,7 +1302,18 @@ A0's RTL and scripts and A1's patches and stages stay as they are, and one
        of the field
 
 The bit is held in the register cluster and crosses the band to the pick
-cluster, about 130 um, as the flop's own output. The stage proves each new
+cluster, about 130 um. The flop's output drives its gates in the register
+cluster, the next flop of its scan chain and a spare BUFx2 of the band
+cluster nearest the point a third of the way along, and the buffer drives
+the rest of the crossing to the four gates at the pick cluster. The QN pin
+of the flop (an SDFHx1) has about twice the output resistance of a BUFx2
+(11.4 and 5.8 ps of output slew per fF at SS in the kit's tables), so the
+flop drives the shorter part. Without the buffer the flop drove the whole
+crossing, and its far loads saw 0.60 ns of slew at SS against the kit's
+0.32 ns limit (r24). The first stage fails when a pin on a net that it built
+or routed again has more than 320 ps of slew at SS or FF, and the final
+stage fails when any pin is over its slew, capacitance or fanout limit.
+The stage proves each new
 next-state function over every value of its inputs before routing, and the
 sign-off command proves the A2 netlist equivalent to the A2-patched RTL.
 
@@ -1328,7 +1339,11 @@ to M4:
   and the router joins it to the net's new pins on M2 to M4. The kept shapes
   then join the routed ones on the net again. In A2 this is count 0's next
   state, which A1 carries across the band on M5 to M7 and which now ends on
-  the count clear's gate instead of the count flop.
+  the count clear's gate instead of the count flop. A net that only lost
+  pins, such as the tie net of the buffer's spare, whose branch to the
+  buffer's input A1 drew through M5, takes A1's shapes less the branches to
+  the pins it lost, when those reach every pin left in one piece, and is not
+  routed again.
 - Where the first stage's router left a routed net touching another net or
   a supply shape, that net is routed again with every first-stage net within
   1 um of the spot, on guides widened by 1 um, with the other nets' shapes at

@@ -128,10 +128,19 @@ proc flop_of {net_name} {
 set stall_flop [flop_of u_pick.stall_next_n]
 set count_flops [lmap bit {0 1 2} {flop_of u_pick.nonempty_count_next$bit}]
 set pick_point [mean_centre [concat $count_flops [list $stall_flop]]]
-set disable [spare_gate u_pick.stall_disable INVx1 $pick_point [list A $disable_n]]
+
+# Drive the crossing to the pick cluster from a spare buffer. Without one
+# the flop's QN drove all 132 um and the far loads saw 0.60 ns of slew at
+# SS against 0.32 ns (r24). The QN of an SDFHx1 has about twice the output
+# resistance of a BUFx2 (11.4 and 5.8 ps of output slew per fF at SS in the
+# kit's tables), so the buffer is the free BUFx2 nearest the point a third
+# of the way from the flop, and the flop drives that third.
+set buffer_point [lmap from $disable_point to $pick_point {expr {$from + ($to - $from) / 3.0}}]
+set disable_far_n [spare_gate u_pick.stall_disable_n BUFx2 $buffer_point [list A $disable_n]]
+set disable [spare_gate u_pick.stall_disable INVx1 $pick_point [list A $disable_far_n]]
 foreach flop $count_flops bit {0 1 2} {
   set next [[$flop findITerm D] getNet]
-  set gated [spare_gate u_pick.nonempty_count_clear$bit AO22x1 $pick_point [list A1 $next A2 $disable_n]]
+  set gated [spare_gate u_pick.nonempty_count_clear$bit AO22x1 $pick_point [list A1 $next A2 $disable_far_n]]
   move_input $flop D $gated
 }
 set stall_next_n [[$stall_flop findITerm D] getNet]
@@ -142,8 +151,9 @@ report_gates
 if {[llength $::eco_gates] > 30} {
   error "eco: [llength $::eco_gates] spare cells for the stall disable, more than 30"
 }
-puts [format "eco: the bit crosses %.1f um from (%.1f, %.1f) to (%.1f, %.1f) um" \
-  [distance $disable_point $pick_point] {*}$disable_point {*}$pick_point]
+set buffer_at [instance_centre [net_driver $disable_far_n]]
+puts [format "eco: the bit crosses %.1f um from (%.1f, %.1f) to (%.1f, %.1f) um, through the buffer at (%.1f, %.1f) um, %.1f um from the flop" \
+  [distance $disable_point $pick_point] {*}$disable_point {*}$pick_point {*}$buffer_at [distance $disable_point $buffer_at]]
 
 # Prove the new next-state logic over every value of its inputs: the bit's
 # flop against the patched RTL over the strobe's registers, the data bit and
@@ -315,6 +325,14 @@ puts [format "eco: stall disable path from %s, worst setup slack %.1f ps at %s" 
 if {$disable_slack < 50} {
   incr failures
   puts "eco: FAIL the stall disable path keeps less than 50 ps"
+}
+
+# The slew of every pin on the nets built or routed again, largest over SS
+# and FF, against the kit's 320 ps limit
+set slow [change_slews 320]
+report_check "slew of the nets built or routed again within 320 ps" $slow
+if {[llength $slow]} {
+  incr failures
 }
 report_checks -path_delay max -from [get_cells [$disable_flop getName]] -corner $slow_corner \
   -format full_clock_expanded -fields {slew cap input_pins fanout}

@@ -43,4 +43,13 @@ report_checks -path_delay min -corner $fast_corner -group_path_count 20 \
   -fields {slew cap input_pins fanout} -format full_clock_expanded > $build_dir/8_final.hold.rpt
 report_clock_tree clk
 report_pick_and_tag $build_dir/8_final.paths.rpt
+sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violators [sta::redirect_string_end]
+puts $violators
+set count [llength [regexp -all -inline -line {\(VIOLATED\)} $violators]]
+if {$count} {
+  puts "eco: FAIL $count pins over their slew, capacitance or fanout limit"
+  error "eco: $count pins over their slew, capacitance or fanout limit"
+}
+puts "eco: PASS no pin over its slew, capacitance or fanout limit"

@@ -393,3 +393,36 @@ proc read_markers {drc_report} {
   }
   return $markers
 }
+
+# Report the worst slew (ps, the largest over the loaded corners) on the
+# pins of the nets that the change built or routed again, and return those
+# over the limit. A pin that the timer can't find counts as over.
+proc change_slews {limit} {
+  set worst 0
+  set worst_pin ""
+  set over {}
+  set count 0
+  dict for {name net} $::eco_touched {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach term [$net getITerms] {
+      set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        lappend over "$pin_name (not found by the timer)"
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $pin_name
+      }
+      if {$slew > $limit} {
+        lappend over [format "%s %.1f ps" $pin_name $slew]
+      }
+    }
+  }
+  puts [format "eco: worst slew on the %d pins of the %d nets built or routed again %.1f ps at %s, limit %.0f ps" \
+    $count [dict size $::eco_touched] $worst $worst_pin $limit]
+  return $over
+}

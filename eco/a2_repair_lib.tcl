@@ -227,11 +227,17 @@ proc repair_markers {first stage a1_def} {
   # Keep A1's shapes, and route again the first stage's nets that come
   # near them
   set conflicts 0
+  set finished {}
   foreach name $keep {
     lassign [keep_upper_wiring [dict get $::eco_routed $name] $a1_def] holder kept boxes
+    if {$holder eq ""} {
+      dict unset repair $name
+      dict set finished $name 1
+      dict set ::eco_touched $name [dict get $::eco_routed $name]
+    }
     set kept_boxes [concat {*}[lmap i $kept {lindex $boxes $i}]]
     dict for {other net} $::eco_routed {
-      if {[dict exists $repair $other]} continue
+      if {[dict exists $repair $other] || [dict exists $finished $other]} continue
       if {[boxes_near $kept_boxes [net_wire_boxes $net] 30 50]} {
         dict set repair $other $net
         incr conflicts
@@ -261,7 +267,7 @@ proc repair_markers {first stage a1_def} {
     set wide [expr {round(2.5 * $dbu)}]
     set windows [lmap spot $spots {list [lindex $spot 0] {*}[grow [lrange $spot 1 4] $wide]}]
     dict for {name net} $::eco_routed {
-      if {[dict exists $again $name]} continue
+      if {[dict exists $again $name] || [dict exists $finished $name]} continue
       foreach box [net_wire_boxes $net] {
         if {[lsearch -exact [lmap window $windows {overlaps [lrange $box 1 4] [lrange $window 1 4]}] 1] >= 0} {
           dict set again $name $net
@@ -587,7 +593,41 @@ proc keep_upper_wiring {net def} {
     lappend kept $i
   }
   if {![llength $anchors]} {
-    error "eco: $name keeps every A1 shape that reaches a pin, and no anchor is left for its new pins"
+    # A net that only lost pins, such as the tie net of a spare whose input
+    # A2 takes, may need no routing: A1's shapes less the branches to the
+    # lost pins reach every pin in one piece. It takes those shapes and is
+    # not routed again.
+    set reached 0
+    foreach pin $pins {
+      foreach i $kept {
+        if {[boxes_touch [lindex $boxes $i] [lindex $pin 1]]} {
+          incr reached
+          break
+        }
+      }
+    }
+    set group [dict create [lindex $kept 0] 1]
+    set queue [lrange $kept 0 0]
+    while {[llength $queue]} {
+      set i [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach j $next($i) {
+        if {[dict exists $removed $j] || [dict exists $group $j]} continue
+        dict set group $j 1
+        lappend queue $j
+      }
+    }
+    if {![llength $kept] || $reached != [llength $pins] || [dict size $group] != [llength $kept]} {
+      error "eco: $name keeps every A1 shape that reaches a pin, and no anchor is left for its new pins"
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend ::eco_m1_before {*}[wire_m1_rects [$net getWire]]
+      odb::dbWire_destroy [$net getWire]
+    }
+    encode_items $net [lmap i $kept {lindex $items $i}]
+    lappend ::a2_m1_restored {*}[wire_m1_rects [$net getWire]]
+    puts "eco: $name needs no new route: [llength $kept] of its [llength $items] A1 shapes reach its [llength $pins] pins in one piece, and [expr {$count - [llength $kept]}] that led to the pins it lost are left out"
+    return [list "" $kept $boxes]
   }
 
   # Every group of kept items must hold an anchor, so that routing joins
@@ -707,4 +747,48 @@ proc upper_shape_changes {a1_def a2_def names} {
     }
   }
   return $changed
+}
+
+# The M1 check of A1's stages (eco/lib.tcl), with the via enclosures of a
+# net that takes back A1's shapes counted apart: they are A1's own M1, so
+# they leave the mask as A1 has it. Every other rectangle that appears or
+# goes must lie inside the M1 of the cells, as in A1's check.
+set a2_m1_restored {}
+rename check_m1 a1_check_m1
+proc check_m1 {} {
+  set m1_after {}
+  set cells $::eco_pins_before
+  dict for {name net} $::eco_touched {
+    foreach term [$net getITerms] {
+      lappend cells [$term getInst]
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend m1_after {*}[wire_m1_rects [$net getWire]]
+    }
+  }
+  set before [lsort -unique $::eco_m1_before]
+  set after [lsort -unique $m1_after]
+  set restored [lsort -unique $::a2_m1_restored]
+  set differing {}
+  set a1_own 0
+  foreach rect [lsort -unique [concat $before $after]] {
+    if {($rect in $before) == ($rect in $after)} continue
+    if {$rect in $after && $rect in $restored} {
+      incr a1_own
+      continue
+    }
+    lappend differing $rect
+  }
+  set covers {}
+  foreach inst [lsort -unique $cells] {
+    lappend covers {*}[instance_rects $inst "" M1]
+  }
+  set exposed {}
+  foreach rect $differing {
+    if {[llength [uncovered_parts $rect $covers]]} {
+      lappend exposed $rect
+    }
+  }
+  report_check "M1 mask unchanged ([llength $differing] via enclosures moved within their pins, $a1_own of A1 taken back)" $exposed
+  return [expr {[llength $exposed] > 0}]
 }

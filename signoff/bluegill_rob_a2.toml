@@ -30,8 +30,9 @@ reason = "the A2 change is built from spare cells left by A1 and rewired through
 # The nets whose V1 vias A2 adds or removes, with each via's place. A new
 # via connects a pin of a rerouted net or a spare input, and a removed one
 # is left from a moved via or a tie whose loads moved. Written by
-# scripts/frozen_vias.py from the DEFs of A1 and A2 (r23b).
+# scripts/frozen_vias.py from the DEFs of A1 and A2 (r25).
 except = [
+  "_00520_",  # VIA12 new at 106.893 536.265, removed at 106.893 536.409
   "_01915_",  # VIA12 new at 139.293 531.171, removed at 139.293 531.207
   "_01975_",  # VIA12 new at 140.805 529.551, removed at 140.805 529.623
   "_07296_",  # VIA12 new at 18.981 541.845, removed at 18.981 541.809
@@ -42,6 +43,7 @@ except = [
   "_09490_",  # VIA12 new at 20.385 537.651, removed at 20.385 537.759
   "_12580_",  # VIA12 new at 20.655 534.951, removed at 20.655 535.059
   "_13033_",  # VIA12 new at 147.177 539.109
+  "_13722_",  # VIA12 new at 105.057 536.877, removed at 105.057 536.841
   "spare_band0_low0",  # VIA12 new at 21.681 536.337, removed at 21.681 536.301
   "spare_band0_low1",  # VIA12 new at 19.305 538.497, new at 20.223 539.037, removed at 19.305 538.461, removed at 20.223 539.073
   "spare_band3_low0",  # VIA12 removed at 147.177 539.037
@@ -52,6 +54,7 @@ except = [
   "u_pick.stall_clear",  # VIA12 new at 23.193 537.651
   "u_pick.stall_clear_n",  # VIA12 new at 22.707 539.235
   "u_pick.stall_disable",  # VIA12 new at 20.223 535.995
+  "u_pick.stall_disable_n",  # VIA12 new at 106.029 535.995
   "u_regs.control_address",  # VIA12 new at 147.339 536.805
   "u_regs.control_read2",  # VIA12 new at 146.637 538.695
   "u_regs.control_write",  # VIA12 new at 147.501 537.075
@@ -79,10 +82,10 @@ figure = "cells_resized"
 max = 0
 
 # The nets that the change stages route again or cut to their driver, as
-# a2_final reports them: 249 in r23, no clock net among them (A1: 476)
+# a2_final reports them: 267 in r25, no clock net among them (A1: 476)
 [[goal]]
 figure = "nets_rerouted"
-max = 249
+max = 267
 
 [[mode]]
 name = "func"
