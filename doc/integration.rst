@@ -169,12 +169,13 @@ count 1.8 mW for each of its 32 64x256 macros and 0.2 mW for each of its 32
 Hand-off views
 --------------
 
-``make handoff`` builds the views of revision A0 into ``build/handoff/``
-and those of revision A1 into ``build/handoff/a1/``. The slices are the same
-in both revisions, so A1 has views of the top only. A1's stream places the
-A0 slice layout (``build/rob_slice/8_final.gds``) in each copy, and the XOR
-of the two top layouts finds every placement equal, so A1's slices are the
-A0 GDS that the ``rob_slice`` sign-off of run r20 covers.
+``make handoff`` builds the views of revision A0 into ``build/handoff/``,
+those of revision A1 into ``build/handoff/a1/`` and those of revision A2
+into ``build/handoff/a2/``. The slices are the same in every revision, so A1
+and A2 have views of the top only. Their streams place the A0 slice layout
+(``build/rob_slice/8_final.gds``) in each copy, and the XOR of each top
+layout with A0's finds every placement equal, so their slices are the A0
+GDS that the ``rob_slice`` sign-off covers.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +199,9 @@ A0 GDS that the ``rob_slice`` sign-off of run r20 covers.
        arrival written in (see below)
    * - Spare-cell map
      - Cell, place and cluster of every spare cell of A0
-       (``rob_slice_spares.csv``, ``bluegill_rob_spares.csv``), and the
-       spares that each A1 change uses (``bluegill_rob_a1_spares.csv``)
+       (``rob_slice_spares.csv``, ``bluegill_rob_spares.csv``), the
+       spares that each A1 change uses (``bluegill_rob_a1_spares.csv``),
+       and those of A1's changes and A2's (``bluegill_rob_a2_spares.csv``)
 
 Timing that passes through an SRAM rests on the typical-only macro view with
 a 10% derate, so treat those arcs of the Liberty views as estimates.
@@ -234,12 +236,13 @@ no other file.
      - ``bluegill_rob_shift_FF.sdc``
 
 ``rob_slice`` has the same six files (``rob_slice_func_SS.sdc`` and so on),
-and revision A1 has its own six for the top in ``build/handoff/a1/``. Each
+and revisions A1 and A2 have their own six for the top in
+``build/handoff/a1/`` and ``build/handoff/a2/``. Each
 file says on its second line that ``scripts/handoff_sdc.tcl`` generated it.
 ``make handoff`` writes them from the final netlist and SPEF, so they are
 never edited by hand.
 
-.. list-table:: Mean clock arrival at the registers (run r20c, on the r20 build)
+.. list-table:: Mean clock arrival at the registers (``make handoff`` on r24's build for A0 and A1, r25 for A2)
    :header-rows: 1
 
    * - Level and clock
@@ -259,13 +262,21 @@ never edited by hand.
      - 46.505 ps
      - 36.699 ps
    * - ``bluegill_rob`` revision A1, ``clk``
-     - 547.842 ps
-     - 425.874 ps
-     - 359.094 ps
+     - 541.982 ps
+     - 421.567 ps
+     - 355.570 ps
    * - ``bluegill_rob`` revision A1, ``clk_cfg``
-     - 64.041 ps
-     - 46.509 ps
-     - 36.701 ps
+     - 64.038 ps
+     - 46.507 ps
+     - 36.700 ps
+   * - ``bluegill_rob`` revision A2, ``clk``
+     - 541.889 ps
+     - 421.476 ps
+     - 355.482 ps
+   * - ``bluegill_rob`` revision A2, ``clk_cfg``
+     - 64.038 ps
+     - 46.507 ps
+     - 36.700 ps
 
 The buffers of the tree are faster at FF, so the top's registers are
 clocked 187 ps earlier there than at SS. An SDC that kept the SS number at

@@ -1296,6 +1296,11 @@ A0's RTL and scripts and A1's patches and stages stay as they are, and one
        the stall flop, which holds the flag's complement, at the pick
        cluster and the band cluster beside it. A1's path from the stall flop
        through the stall gate and the pick's enable tree is not touched
+   * - Band crossing
+     - Carries the bit's complement from the register cluster to the pick
+       cluster
+     - A spare BUFx2 of the band cluster a third of the way along, which
+       drives the four gates at the pick cluster
    * - Revision field
      - ID[7:0] reads 0xA2
      - Bit 0 moves back onto its own TIELO cell and bit 1 onto a TIEHI cell

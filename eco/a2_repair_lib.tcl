@@ -564,16 +564,28 @@ proc keep_upper_wiring {net def} {
       }
     }
   }
+  # A patch (a RECT of the router's, mostly for minimum area or to fill a
+  # notch) touches only the shape that it patches, so it stays while that
+  # shape stays: dropping the patches of kept shapes left two corner spacing
+  # faults on M3 against A1's neighbours (r25, attempt 5)
   set changed 1
   while {$changed} {
     set changed 0
     for {set i 0} {$i < $count} {incr i} {
       if {$upper($i) || $on_pin($i) || [dict exists $removed $i]} continue
-      set live [lmap j $next($i) {expr {[dict exists $removed $j] ? [continue] : $j}}]
+      if {[lindex $items $i 0] eq "rect"} continue
+      set live [lmap j $next($i) {expr {[dict exists $removed $j] || [lindex $items $j 0] eq "rect" ? [continue] : $j}}]
       if {[llength $live] <= 1} {
         dict set removed $i 1
         set changed 1
       }
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $items $i 0] ne "rect" || $upper($i) || $on_pin($i) || [dict exists $removed $i]} continue
+    set live [lmap j $next($i) {expr {[dict exists $removed $j] || [lindex $items $j 0] eq "rect" ? [continue] : $j}}]
+    if {![llength $live]} {
+      dict set removed $i 1
     }
   }
 
