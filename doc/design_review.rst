@@ -504,3 +504,16 @@ Faults found by A2's runs
        A1 drew through M5, takes A1's shapes less that branch in the
        repair stage (r25).
      - The first stage's slew check, ``electrical`` (r25)
+   * - W3
+     - The band buffer's tie net, whose branch to the buffer A1 drew through
+       M5, lost its shapes from V4 up when the first stage routed it whole.
+       Taking A1's shapes back, the repair stage dropped two of the
+       router's M3 patches as dead ends, and the routing check found two
+       corner spacing faults against nets that A2 does not route (r25,
+       attempt 5).
+     - medium
+     - A net that only lost pins takes A1's shapes less the branches to the
+       lost pins and is not routed again; a patch stays while the shape that
+       it patches stays (r25, attempt 6).
+     - The stage's check of the shapes from V4 up, the sign-off command's
+       ``routing`` and ``frozen``, the XOR of A1 and A2

@@ -360,6 +360,16 @@ estimate.
      - 0 (sign-off decks)
      - A0 and A1: SIGNOFF PASS (28, 29 and 30 checks, ``lock`` not applicable in the clone), products equal r22's; A2: SIGNOFF FAIL on ``electrical`` (slew of the bit's band crossing, 0.60 ns against 0.32 ns) and ``record``; frozen 13 of 13 with A1's masks from V4 up reused; every own check of the three revisions passes
 
+   * - r25
+     - bluegill_rob_a2
+     - A2 again on r24's build with a spare buffer on the bit's band crossing and slew checks in its stages (six attempts at the repair stage); ``signoff run --release`` and ``--record`` from the project's checkout
+     - +9.3
+     - 0
+     - +5.6 ps (FF, sign-off)
+     - routing check 6 of 6 (attempt 5: 5 of 6)
+     - 0 (sign-off deck)
+     - A2: SIGNOFF PASS with ``--release`` (31 checks, ``record`` 16 of 16) and with ``--record`` (30 checks); worst slew on the first stage's nets 217.4 ps (r24: 591.7 ps); 16 spares, 267 nets routed again; layers from V4 up identical to A1's (32 layers)
+
 Records
 -------
 
@@ -387,3 +397,4 @@ Records
    r23_a2
    r23b_a2_upper
    r24_signoff_run
+   r25_a2_buffer

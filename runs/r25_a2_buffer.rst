@@ -150,4 +150,58 @@ x = 106 um, between the register cluster and the pick cluster.
 Sign-off
 --------
 
-Not yet run at the time of this record's first commit.
+Attempt 6 was judged first by ``signoff run --only
+routing,electrical,frozen,goals``: routing 6 of 6, electrical 13 of 13 and
+frozen 13 of 13 passed; goals could not pass in a run that measured no bench
+or area figures, as the command said. Then, from the project's checkout at
+commit ``954f24a`` on r25's build:
+
+- ``make own-checks-a2``: scan shift through all 35 chains with the bit's
+  flop (``spare_band3_26``) driving a scan input of chain 32, four-state
+  reset of the A2 RTL, the XOR of A1 and A2 from V4 up and flat timing
+  pass (415 s). Flat timing: setup +22.6 ps, hold +9.6 ps at SS and +3.9 ps
+  at FF, insertion 565.7, 449.9 and 386.9 ps and skew 78.8, 70.8 and 66.3
+  ps at SS, TT and FF; the slice pins spread 39.0 ps and the slice trees
+  40.2 ps at SS.
+- A first call with ``--release`` and ``--record`` together stopped at
+  once: the command writes the record only in a run of its own.
+- ``signoff run signoff/bluegill_rob_a2.toml -j 4 --release``: SIGNOFF
+  PASS, 31 checks passed, antenna, rebuilt and faults not applicable, in
+  5,292 s. ``record`` passed 16 of 16 items. The deck ran on 368 of the
+  die's 1,836 windows, which the command draws; 125,895 markers lie in 15
+  rules that the command does not judge.
+- ``signoff run signoff/bluegill_rob_a2.toml -j 4 --record``, beside it:
+  SIGNOFF PASS, 30 checks passed, record not applicable (14 figures
+  written). A2's row of ``runs/signoff.csv`` moved: setup slack 9.286 to
+  9.296 ps, hold slack 5.520 to 5.598 ps, wire length 262,312 to 262,345 um;
+  the other figures are r24's.
+- ``make handoff-a2`` after both: 24 port checks within 1 ps of sign-off or
+  explained by the reference register's spread, each corner's mean clock
+  arrival equal to sign-off's (541.889, 421.476 and 355.482 ps for ``clk``
+  at SS, TT and FF).
+
+.. list-table:: A2 sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - r25
+     - r24
+   * - verdict
+     - SIGNOFF PASS (``--release``, 31 checks)
+     - SIGNOFF FAIL (28 passed; ``electrical`` and ``record`` failed)
+   * - setup slack at SS
+     - +9.3 ps
+     - +9.3 ps
+   * - hold slack at FF
+     - +5.6 ps
+     - +5.5 ps
+   * - power
+     - 335.76 mW
+     - 335.76 mW
+   * - ``nets_rerouted``
+     - 267 (cap 267)
+     - 249 (cap 249)
+
+Both sign-off runs shared the 15 cores with each other; the smallest free
+memory seen in this session was 16.8 GB, during the first stage's detailed
+routing.

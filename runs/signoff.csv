@@ -33,14 +33,14 @@ bluegill_rob_a2,core_area_um2,182065
 bluegill_rob_a2,die_area_um2,182272
 bluegill_rob_a2,excepted_endpoints,864
 bluegill_rob_a2,exceptions,14
-bluegill_rob_a2,hold_slack_ns,0.00552
+bluegill_rob_a2,hold_slack_ns,0.005598
 bluegill_rob_a2,max_delays_ns,1.176
 bluegill_rob_a2,period_ns,1.176
 bluegill_rob_a2,power_mw,335.76
-bluegill_rob_a2,setup_slack_ns,0.009286
+bluegill_rob_a2,setup_slack_ns,0.009296
 bluegill_rob_a2,synth_cells,16364
 bluegill_rob_a2,timed_endpoints,20694
-bluegill_rob_a2,wire_length_um,262312
+bluegill_rob_a2,wire_length_um,262345
 rob_slice,bench_releases_per_kcycle,943
 rob_slice,cell_area_um2,4074.06
 rob_slice,core_area_um2,19774.9

@@ -20,74 +20,81 @@ notes and the design-review table. Run records are in `runs/`.
 
 ## State
 
-Revisions A0 and A1 are signed off (release 1.1). Revision A2 is built and
-checked but not signed off: its sign-off fails on the slew of one net, and
-release 1.2 is not declared.
+Revisions A0, A1 and A2 are signed off: release 1.2 (below). A2 adds
+CONTROL[2] STALL_DISABLE as a second metal-only change on A1's database
+(`doc/specification.rst`, Revision A2) and reuses A1's masks from V4 up.
 
-One `make signoff` from an empty `build/` in a fresh clone with an empty
-home folder (r24, `runs/r24_signoff_run.rst`) built every level of A0, A1
-and A2 in 4 h 37 min. It started at commit `edff862`; before A2's stages
-began, the clone moved to commit `8a1b5d0`, which changes only A2's repair
-stage, A2's configuration and pending rows, one own-check recipe and
-documents. It gave SIGNOFF PASS on `rob_slice`, `bluegill_rob` and
-`bluegill_rob_a1`, and every own check of the three revisions passed. Its
-A0 and A1 products are byte for byte r22's, the run of release 1.1
-(`runs/r22_signoff_run.rst`). The clone had no locked limits beside it, so
-`lock` was not applicable in that run; `signoff run --release` from the
-project's checkout on r24's build, where `lock` runs, passes on `rob_slice`
-(29 checks), `bluegill_rob` (30) and `bluegill_rob_a1` (31), and their
-record checks find the figures of `runs/signoff.csv` unchanged.
+The figures come from two runs:
 
-Revision A2 adds CONTROL[2] STALL_DISABLE as a second metal-only change on
-A1's database (`doc/specification.rst`, Revision A2). In r24:
+- r24 (`runs/r24_signoff_run.rst`): one `make signoff` from an empty
+  `build/` in a fresh clone with an empty home folder, 4 h 37 min, which
+  built every level of A0, A1 and A2 and gave SIGNOFF PASS on `rob_slice`,
+  `bluegill_rob` and `bluegill_rob_a1` (28, 29 and 30 checks; `lock` was
+  not applicable in the clone). Its A0 and A1 products are byte for byte
+  r22's, the run of release 1.1 (`runs/r22_signoff_run.rst`). `signoff run
+  --release` from the project's checkout on r24's build passes on
+  `rob_slice` (29 checks), `bluegill_rob` (30) and `bluegill_rob_a1` (31),
+  and their record checks find the figures of `runs/signoff.csv`
+  unchanged. In r24, A2 failed `electrical` on the slew of the bit's 132 um
+  band crossing (0.60 ns at SS against 0.32 ns on 8 pins).
+- r25 (`runs/r25_a2_buffer.rst`): A2 built again on r24's build, after its
+  first stage gained a spare buffer on the crossing and a slew check.
+  `make a2-layout a2-xor` rebuilt A2's stages alone, since every A0 and A1
+  stage's inputs matched its key. Five attempts at the repair stage failed
+  and were fixed, each listed in the record; the sixth is the release's.
+  A2's sign-off is one `signoff run --release` from the project's checkout
+  at commit `954f24a`, with a `--record` run beside it.
 
-- `bluegill_rob_a2`: SIGNOFF FAIL, 28 checks passed, `electrical` and
-  `record` failed. Among those that pass: equivalence to the A2-patched RTL
-  (6 of 6), frozen (13 of 13: placement, base layers, clock tree, pins,
-  outline, and M1 and V4 to M7 against A1, with 28 nets of new or removed
-  V1 vias named), goals (no cell added, removed, moved or resized; 249 nets
-  routed again within the cap of 249), routing, the deck, LVS, IR drop,
-  bench, coverage and mutants. Setup +9.3 ps at SS, hold +5.5 ps at FF,
-  335.76 mW.
-- `electrical` fails on slew: the bit's net runs 132 um across the band
-  from its flop's QN (an SDFHx1) to the pick cluster, and 8 load pins see
-  0.60 ns at SS against 0.32 ns, in both modes and at every corner. The
-  change needs a spare buffer on that crossing, which its first stage does
-  not place, and the stage checks no slew. This is listed in
-  `signoff/pending` and in the review table (W2).
-- `record` failed because `runs/signoff.csv` had no row for A2. A
-  `--record` run of A2 from the project's checkout after r24 wrote it and
-  gave SIGNOFF OPEN: 29 checks passed, `lock` among them, and
-  `electrical` open under its pending row. A2's `--release` run was not
-  made, since its open slew item fails the release bars by rule.
-- A1's masks from V4 up are reused: the XOR of A1 and A2 finds every layer
-  from V4 up identical (32 layers), and the frozen check passes M5 to M7 and
-  their cuts. In r23, six nets differed there; the repair stage now keeps
-  A1's shapes from V4 up on count 0's next state and routes the nets at the
-  router's markers again with their neighbours on M2 to M4 (r23b,
-  `runs/r23b_a2_upper.rst`).
-- A2 stages: 15 spares, next-state logic proved against the patched RTL
-  over every input value, identifier 0xA2, 249 nets routed again (A1: 476)
-  and no clock net among them; A1's stall path keeps 498.8 ps and the new
-  path 641.5 ps of setup slack at SS. The first stage took 1,737 s and the
-  repair stage 852 s.
-- Own checks of A2 (r24): base-layer XOR against A0 (0 of 852,285
-  placements and no base-layer shape differ), the upper-layer XOR against
-  A1, scan shift through all 35 chains with the bit's flop
-  (`spare_band3_26`) in chain 32, four-state reset of the A2 RTL and flat
-  timing pass. Flat timing: setup +22.7 ps, hold +9.8 ps at SS and +4.0 ps
-  at FF, insertion 565.6, 449.8 and 386.9 ps and skew 78.8, 70.8 and 66.3
-  ps at SS, TT and FF.
-- The hand-off views of A2 (`make handoff` after r24) time within 1 ps of
-  sign-off or as explained, as for A0 and A1. The band pictures
-  `runs/pictures/a2_band_before.png` and `a2_band_after.png` draw the 249
-  nets that A2's stages routed, in A1 and in A2 (r24).
+Revision A2 (r25):
+
+- `bluegill_rob_a2`: SIGNOFF PASS with `--release` (31 checks, the
+  release bars and `record` 16 of 16 among them), from the project's
+  checkout at commit `954f24a`. A `--record` run beside it (SIGNOFF PASS,
+  30 checks, `record` not applicable) wrote A2's row of `runs/signoff.csv`
+  again. Among the checks: `electrical` (13 of 13), equivalence to the
+  A2-patched RTL (6 of 6), frozen (13 of 13), goals (no cell added,
+  removed, moved or resized; 267 nets routed again within the cap of 267),
+  routing (6 of 6), the deck (on the 368 of the die's 1,836 windows that
+  the command drew), LVS, IR drop, bench, coverage and mutants. Setup
+  +9.3 ps at SS, hold +5.6 ps at FF, 335.76 mW. In r24, A2 had failed
+  `electrical` and `record`.
+- The bit crosses the band from its flop in the register cluster
+  (`spare_band3_26`) through a spare BUFx2 of the band cluster a third of
+  the way along (`spare_band2_48`, 44.7 um from the flop) to the four gates
+  at the pick cluster. The worst slew on the nets that the first stage
+  builds or routes again is 217.4 ps (r24: 591.7 ps), and the final stage
+  finds no pin over its slew, capacitance or fanout limit.
+- A2 stages: 16 spares, next-state logic proved against the patched RTL
+  over every input value, identifier 0xA2, 267 nets routed again (A1: 476)
+  and no clock net among them; A1's stall path keeps 498.1 ps and the new
+  path 708.4 ps of setup slack at SS. The first stage took 1,439 s (29.6 GB
+  at most) and the repair stage 720 s.
+- Masks: A2 differs from A1 only from V1 to M4. The XOR of A1 and A2 finds
+  the base layers and every layer from V4 up identical (32 layers), the
+  frozen check passes M1 and V4 to M7 against A1 with the 31 nets of new
+  or removed V1 vias named, and the XOR against A0 finds the base layers
+  identical (20 layers, M1 included).
+- Own checks of A2 (r25): scan shift through all 35 chains with the bit's
+  flop in chain 32, four-state reset of the A2 RTL and flat timing pass.
+  Flat timing: setup +22.6 ps, hold +9.6 ps at SS and +3.9 ps at FF,
+  insertion 565.7, 449.9 and 386.9 ps and skew 78.8, 70.8 and 66.3 ps at
+  SS, TT and FF.
+- The hand-off views of A2 (`make handoff-a2` after r25's sign-off)
+  time within 1 ps of sign-off or as explained in 24 port checks (output
+  hold at FF +4.8 ps against +26.6 ps signed off), with each corner's mean
+  clock arrival equal to sign-off's. The band pictures
+  `runs/pictures/a2_band_before.png` and `a2_band_after.png` draw the 267
+  nets that A2's stages routed, in A1 and in A2 (r25).
 - A2 bench (`make a2-bench`, commit `9bdc827`): 12 runs pass in 25 s. The
   sign-off command's bench, coverage (527 of 527 lines, 162 of 162
-  branches) and mutants (30 of 30, 20 of 20 control) pass on the A2 RTL;
-  in r24 those three checks pass again.
+  branches) and mutants pass on the A2 RTL.
 - A2 model (`make model`): the two-entry stall runs at thresholds 1 and 2
   find no error (1,439,000 and 1,348,568 states, 41 s each).
+
+What was not run: no `make signoff` from an empty build has run at the
+release's commit. r24 ran every A0 and A1 script that the release holds;
+A2's first and repair stages changed after it, and r25 ran them by their
+make targets on r24's build, with A2's own checks by `make own-checks-a2`.
 
 Figures of A0 and A1 below are r22's; r24 gave the same.
 
@@ -113,10 +120,15 @@ through the SRAMs are estimates.
 
 Open work and known weaknesses:
 
-- Revision A2 is not signed off: `electrical` fails on the slew of the
-  bit's 132 um band crossing (above). The next step is a spare buffer on
-  the crossing in the first stage, with a slew check of the nets that the
-  stage builds, and one more A2 run; release 1.2 waits for it.
+- No `make signoff` from an empty build has run at release 1.2's commit
+  (see State): A2's stages of the release ran by their make targets on
+  r24's build.
+- The A2 first stage takes the BUFx2 nearest a third of the way along the
+  crossing from the spares whose tie nets draw nothing above M4 within
+  15 um of the nearest; none was free there, so it took one whose tie net
+  A1 drew partly on M5 and M6, and the repair stage gives that tie net A1's
+  shapes back less its branch to the buffer. The rule of the third comes
+  from the kit's slew tables, not from a search over the spares.
 - The A2 bench fixes the register clock at nine `clk` periods in its own
   run to know the exact write edge, so it exercises one clock phase there.
   Its clear case catches a count left uncleared only for one occupancy
@@ -126,9 +138,12 @@ Open work and known weaknesses:
   its layer's width, which this OpenROAD names `setEffectiveWidth`. No A1
   or A2 run reached that line; A2's own code uses the working name.
 
-- The router still counts 1 to 4 violations at the end of each change stage
-  and the trial, each against a blockage that stands in for a held shape. The routing
-  check and the deck, which judge the merged shapes, find none.
+- The router still counts violations at the end of each change stage and
+  the trial: 1 to 4 in A1's, each against a blockage that stands in for a
+  held shape, and 5 after A2's first stage (r25), of which A2's repair
+  stage routes again the two against VSS, leaving 1 against a blockage.
+  The routing check and the deck, which judge the merged shapes, find
+  none.
 - One mutant of the slice's draw survives (bank 3's 64x21 macro writing on
   every enabled edge, reads included). The row that it changes is always
   written again before it is read, which a monitor on a hand-mutated copy
@@ -142,6 +157,43 @@ Open work and known weaknesses:
   explained by the reference register's early and late arrival
   (doc/integration.rst). In `shift`, plain OpenSTA leaves 3,974 slice
   registers behind clock gates unclocked with the kit's gate views.
+
+## Release 1.2
+
+Release 1.2 is commit `954f24a`, the commit at which r25's A2 sign-off ran, declared by
+the commit that adds this section, which changes only documents and A2's
+row of `runs/signoff.csv`, with the views that `make handoff`
+builds: those of release 1.1 for `rob_slice`, `bluegill_rob` (revision A0)
+and `bluegill_rob` revision A1, unchanged, and for `bluegill_rob` revision
+A2 the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each
+mode and corner and the spare-cell map of A1's and A2's changes, in
+`build/handoff/a2/`. A0 and A1 come from r24 and A2 from r25 (see State).
+It is signed off: every configuration gives SIGNOFF PASS and passes the
+release bars, and every own check of A0, A1 and A2 passes.
+
+A2 changes six masks of A1: V1, M2, V2, M3, V3 and M4. Every other layer,
+M1 and the masks from V4 up included, is A1's (XOR of A1 and A2, r25).
+
+Changes since release 1.1 (commit `9eeb881`):
+
+- Revision A2: CONTROL[2] STALL_DISABLE, which turns A1's stall off
+  (`doc/interface.rst` gives the edges of each case), as an RTL patch and a
+  bench patch applied after A1's (`make a2-bench`, twelve runs), a
+  two-entry model run with the disable bit as a free input, and two stages
+  on A1's final database that use 16 spares (`eco/a2_disable.tcl`,
+  `eco/a2_repair.tcl`). The repair stage keeps A1's shapes from V4 up on
+  the nets that A1 drew there.
+- `signoff/bluegill_rob_a2.toml`: the top's locked limits, `[frozen]`
+  against A1's database with M1 and V4 to M7 and the 31 nets of new or
+  removed V1 vias named, goals of no cell added, removed, moved or resized
+  and at most 267 nets routed again, equivalence to the A2-patched RTL.
+- A2's own checks: the base-layer XOR against A0, the XOR of the layers
+  from V4 up against A1, scan shift with the new flop in its chain,
+  four-state reset and flat timing (`make own-checks-a2`).
+- `make signoff` builds and signs off A0, A1 and A2 in one run, A2's
+  stages after A1's, and `make handoff` adds A2's views.
+- The review table gains rows T1 to T4, U1 to U4, W1 and W2
+  (`doc/design_review.rst`).
 
 ## Release 1.1
 
@@ -209,13 +261,14 @@ Changes since release 1.0 (commit `1dbe53c`):
 | A1 base layers identical to A0 | 0 of 852,285 placements and 0 base-layer shapes differ (20 layers, M1 included) | r22, `make a1-xor` | met |
 | A1 equivalent to the patched RTL | 6 of 6 items of the command's equivalence check pass against the patched RTL's synthesis | r22 (sign-off, A1) | met |
 | A1 routing and deck clean, no clock net routed again | routing check and deck pass; 476 nets routed again (cap 476), no clock net among them; the 66 nets with new or removed V1 vias named in the frozen table | r22 (sign-off, A1) | met |
-| A2 gates, at most 30 | 15 spares | r24, `eco/a2_disable.tcl` | met |
-| A2 base layers identical to A0 | 0 of 852,285 placements and no base-layer shape differ | r24, XOR | met |
-| A2 routing clean, no clock net routed again | routing check (6 of 6 items) and deck pass; 249 nets routed again, no clock net | r24 (sign-off) | met |
-| A1's stall path and A2's new path keep 50 ps at SS | 498.8 ps and 641.5 ps (stage timing) | r24, `eco/a2_repair.tcl` | met |
-| A2 reuses A1's masks from V4 up | every layer from V4 up identical to A1's (32 layers; r23: 6 nets differed) | r24 (XOR, and the frozen check's layers V4 to M7) | met |
-| A2 own checks: scan shift, four-state, flat timing | 35 chains with the new flop; 0 unknown control outputs; setup +22.7 ps, hold +4.0 ps at FF, insertion 565.6 ps, skew 78.8 ps | r24 | met |
-| A2 signed off | SIGNOFF FAIL: `electrical`, slew of 0.60 ns at SS against 0.32 ns on 8 pins of the bit's band crossing; `record` before A2's first row | r24 | open |
+| A2 gates, at most 30 | 16 spares, the band buffer included | r25, `eco/a2_disable.tcl` | met |
+| A2 base layers identical to A0 | 0 of 852,285 placements and no base-layer shape differ | r25, XOR | met |
+| A2 routing clean, no clock net routed again | routing check (6 of 6 items) and deck pass; 267 nets routed again (cap 267), no clock net | r25 (sign-off) | met |
+| A1's stall path and A2's new path keep 50 ps at SS | 498.1 ps and 708.4 ps (stage timing) | r25, `eco/a2_repair.tcl` | met |
+| A2 reuses A1's masks from V4 up | every layer from V4 up identical to A1's (32 layers; r23: 6 nets differed); A2 changes V1, M2, V2, M3, V3 and M4 | r25 (XOR, and the frozen check's layers V4 to M7) | met |
+| A2 own checks: scan shift, four-state, flat timing | 35 chains with the new flop; 0 unknown control outputs; setup +22.6 ps, hold +3.9 ps at FF, insertion 565.7 ps, skew 78.8 ps | r25 | met |
+| A2 slew on the band crossing | worst 217.4 ps on the first stage's nets (r24: 0.60 ns at SS on 8 pins, against 0.32 ns) | r25, `eco/a2_disable.tcl`; `electrical` 13 of 13 in sign-off | met |
+| A2 signed off | SIGNOFF PASS, 31 checks with `--release` (`record` 16 of 16); setup +9.3 ps, hold +5.6 ps | r25 | met |
 | Sustained release rate, four entries | 946 per 1000 cycles (at least 850) | r22 (`scripts/entries.sh 4 850`) | met |
 | Sustained release rate, two entries | 926 per 1000 cycles (at least 800) | r22 (`scripts/entries.sh 2 800`) | met |
 | Sustained release rate, six entries (sign-off bench) | 943 per 1000 cycles | r22 | met |
@@ -242,6 +295,7 @@ input each was seen to fail.
 | `scripts/entries.sh` | Every bench test and the workload's minimum on a copy of the RTL built with a given number of entries | a minimum above the figure, a size outside 2 to 6, a package line that sets no plain value |
 | `scripts/handoff_sta.py` | Each hand-off SDC timed in plain OpenSTA with the hand-off netlist, SPEF and Liberty; its mean clock arrival and worst port setup and hold against the sign-off run of the same database, within 1 ps or explained by the reference register's early and late arrival | the SS SDC in place of the FF one, the clock delays of one SDC moved by 2 ps, a missing or mismatched sign-off run (not compared, not a pass) |
 | `scripts/gds_xor.py` | Placements, base labels and every layer below V1 of two layouts (A0 against A1 and A2), metal differences reported; with `--layers upper` also every layer from V4 up (A1 against A2) | a cell or buffer moved by one site, a changed master, a moved SRAM, a duplicated cell, a removed layer; in upper mode A2 against A1 of r23's attempt 1 and of r23's final run (6 of 32 layers differ), and it passes A1 against itself |
+| A2 stages (`eco/a2_disable.tcl`, `eco/a2_final.tcl`) | The slew of every pin on the nets that the first stage builds or routes again within 320 ps at SS and FF; no pin of the final database over its slew, capacitance or fanout limit | r24's first-stage database (8 pins over 320 ps, worst 591.7 ps) and r24's final database (8 violators) |
 
 ## Using it
 
@@ -256,7 +310,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Rumur
 | `make check` | The test command: lock, design, bench, coverage and mutants on the RTL; the slice through global placement with its constraint, macro and supply checks and the floorplan check; `signoff --early` on both levels |
 | `make slice-gds`, `make top-route` | Build a level through its stages (synthesis, floorplan, grid, placement, clock tree, routing, final views, stream), a saved database after each |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and an SDC for each mode and corner of both levels of revision A0 in `build/handoff`, and of the top of revisions A1 and A2 in `build/handoff/a1` and `build/handoff/a2`, with the spare-cell maps; it times the SDCs in plain OpenSTA and compares the port slacks with the sign-off run's (run it after `make signoff`) |
-| `make signoff` | Every level of the three revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2`, and the project's own checks on A0, A1 and A2; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default). A1's change stages run after A0's runs, then A2's stage beside A1's own checks, then the sign-off of A1 and A2 with A2's own checks, for memory. The time varies from run to run: A0, A1 and A2 took 4 h 37 min in r24 (a fresh clone, 15 cores); A0 and A1 alone took 3 h 59 min in r22 and 4 h 57 min in a clean-checkout run of release 1.1 |
+| `make signoff` | Every level of the three revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2`, and the project's own checks on A0, A1 and A2; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default). A1's change stages run after A0's runs, then A2's stage beside A1's own checks, then the sign-off of A1 and A2 with A2's own checks, for memory. The time varies from run to run: A0, A1 and A2 took 4 h 37 min in r24 (a fresh clone, 15 cores); A0 and A1 alone took 3 h 59 min in r22 and 4 h 57 min in a clean-checkout run of release 1.1. A2's two stages took 1,737 s and 852 s in r24, and 1,439 s and 720 s in r25 with the band buffer |
 | `make own-checks` | The project's own checks of revision A0 alone, on the final databases |
 | `make entries4`, `make entries2`, `make entries` | Every bench test and the workload on copies built with four entries (at least 850), two (at least 800), and each size from 2 to 6 |
 | `make a1-bench` | Revision A1's patches applied to a copy of the RTL and bench in `build/a1`, and every bench test with A1's own run |
