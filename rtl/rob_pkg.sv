@@ -3,7 +3,7 @@
 package rob_pkg;
 
   // Sizing parameter: conflict-buffer entries per slice, accepted 2 to 6
-  localparam int CB_ENTRIES = 6;
+  localparam int CB_ENTRIES = 4;
   localparam int ENTRY_BITS = (CB_ENTRIES <= 2) ? 1 : (CB_ENTRIES <= 4) ? 2 : 3;
 
   // Waves, ring slots and slices

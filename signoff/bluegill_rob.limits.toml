@@ -84,7 +84,7 @@ ir_drop_pct = 1.5
 figure = "bench_releases_per_kcycle"
 min = 850
 
-# Outline at RTL freeze: eight slices at 53% utilization with six
+# Outline ceiling: eight slices at 53% utilization with at most six
 # conflict-buffer entries, six channels and the band, rounded up by 1%
 [[goal]]
 figure = "die_area_um2"

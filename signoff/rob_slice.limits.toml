@@ -36,8 +36,8 @@ ir_drop_pct = 1.5
 macro_mw.fakeram7_64x256 = 1.8
 macro_mw.fakeram7_64x21 = 0.2
 
-# Outline at RTL freeze: 53% utilization with six conflict-buffer entries,
-# spares included, rounded up by 1%
+# Outline ceiling: 53% utilization with at most six conflict-buffer
+# entries, spares included, rounded up by 1%
 [[goal]]
 figure = "die_area_um2"
 max = 20600

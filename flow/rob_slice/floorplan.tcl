@@ -13,12 +13,12 @@ link_design $design
 apply_dont_use
 read_sdc flow/rob_slice/func.sdc
 
-# Make a core of 3,014 sites by 450 rows, four rows inside the die. The
+# Make a core of 2,983 sites by 450 rows, four rows inside the die. The
 # height stacks two banks and their side macros with three gaps of about
-# 1.8 um. The width gives 53% utilization with the routed cells of six
+# 1.8 um. The width gives 53% utilization with the routed cells of four
 # conflict-buffer entries.
 set inset 1.08
-set core_width [expr {3014 * 0.054}]
+set core_width [expr {2983 * 0.054}]
 set core_height [expr {450 * 0.27}]
 set core [list $inset $inset [expr {$inset + $core_width}] [expr {$inset + $core_height}]]
 initialize_floorplan -site asap7sc7p5t \
