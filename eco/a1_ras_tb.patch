@@ -1,7 +1,7 @@
 Revision A1 uncorrectable flag in the reference model and the bench
 --- a/tb/bluegill_rob_tb.sv
 +++ b/tb/bluegill_rob_tb.sv
-@@ -2920,6 +2920,124 @@
+@@ -3157,6 +3157,124 @@
      a1_stall_case(25, 0, 1, "a buffered beat held for eight edges withholds one pick");
      a1_stall_case(10, 12, 16, "direct writes to its bank hold the beat through a long stall");
      a1_stall_reset();
@@ -128,7 +128,7 @@ Revision A1 uncorrectable flag in the reference model and the bench
    initial begin
 --- a/tb/rob_ref_pkg.sv
 +++ b/tb/rob_ref_pkg.sv
-@@ -98,6 +98,7 @@
+@@ -102,6 +102,7 @@
    // Registers that the traffic does not read, with the register request that this copy has executed
    typedef struct packed {
      logic [3:0] status;
@@ -136,7 +136,7 @@ Revision A1 uncorrectable flag in the reference model and the bench
      logic [15:0] protocol_errors;
      logic [15:0] err_single;
      logic [15:0] err_double;
-@@ -272,6 +273,7 @@
+@@ -276,6 +277,7 @@
        release_pipe = 0;
        foreach (variants[k]) begin
          variants[k].status = 0;
@@ -144,7 +144,7 @@ Revision A1 uncorrectable flag in the reference model and the bench
          variants[k].protocol_errors = 0;
          variants[k].err_single = 0;
          variants[k].err_double = 0;
-@@ -291,7 +293,7 @@
+@@ -295,7 +297,7 @@
        case (addr)
          ADDR_ID: return ID_VALUE;
          ADDR_CONTROL: return {30'b0, control};
@@ -153,7 +153,7 @@ Revision A1 uncorrectable flag in the reference model and the bench
          ADDR_PROTOCOL_ERRORS: return {16'b0, regs.protocol_errors};
          ADDR_ERR_SINGLE: return {16'b0, regs.err_single};
          ADDR_ERR_DOUBLE: return {16'b0, regs.err_double};
-@@ -747,6 +749,8 @@
+@@ -751,6 +753,8 @@
          addr = variants[k].exec_addr;
          if (write && addr == ADDR_STATUS) variants[k].status = (variants[k].status & ~variants[k].exec_wdata[3:0]) | status_set;
          else variants[k].status = variants[k].status | status_set;

@@ -1,7 +1,7 @@
 Revision A1 identifier in the reference model, and the revision_a1 bench run
 --- a/tb/bluegill_rob_tb.sv
 +++ b/tb/bluegill_rob_tb.sv
-@@ -2765,6 +2765,20 @@
+@@ -3002,6 +3002,20 @@
      drain();
    endtask
  
@@ -22,7 +22,7 @@ Revision A1 identifier in the reference model, and the revision_a1 bench run
    initial begin
      rob_ref first;
      first = new;
-@@ -2788,6 +2802,7 @@
+@@ -3027,6 +3041,7 @@
        "reset_clk": test_reset_clk();
        "reset_cfg": test_reset_cfg();
        "reset_both": test_reset_both();
@@ -32,12 +32,16 @@ Revision A1 identifier in the reference model, and the revision_a1 bench run
      cycles(10);
 --- a/tb/rob_ref_pkg.sv
 +++ b/tb/rob_ref_pkg.sv
-@@ -17,7 +17,7 @@
+@@ -17,10 +17,10 @@
    localparam logic [5:0] ADDR_WAITING = 6'h09;
  
    localparam logic [31:0] INJECT_FIELDS = 32'hC3FF_FFFF;
 -  localparam logic [31:0] ID_VALUE = {PART_NUMBER, 8'(CB_ENTRIES), 8'hA0};
 +  localparam logic [31:0] ID_VALUE = {PART_NUMBER, 8'(CB_ENTRIES), 8'hA1};
  
+   // Identifier and size of the delivered build
+-  localparam logic [31:0] DELIVERED_ID = 32'hB10B_04A0;
++  localparam logic [31:0] DELIVERED_ID = 32'hB10B_04A1;
+   localparam int DELIVERED_ENTRIES = 4;
+ 
    // STATUS flags
-   localparam int FLAG_UNEXPECTED = 0;

@@ -1,7 +1,7 @@
 Revision A1 stall in the reference model and the bench
 --- a/tb/bluegill_rob_tb.sv
 +++ b/tb/bluegill_rob_tb.sv
-@@ -142,6 +142,7 @@
+@@ -143,6 +143,7 @@
    port_in_t taken;
    port_in_t taken_before;
    bit judging = 0;
@@ -9,7 +9,7 @@ Revision A1 stall in the reference model and the bench
    bit calibrating = 0;
    bit calibrated = 0;
    int release_edge = -1;
-@@ -625,12 +626,14 @@
+@@ -628,12 +629,14 @@
    function automatic void check_rules(int n);
      bit judge_data;
      judge_data = judging && n >= reset_entry + RESET_SETTLE;
@@ -24,7 +24,7 @@ Revision A1 stall in the reference model and the bench
    endfunction
  
    // Agents learn what the ports did at this edge
-@@ -2765,6 +2768,141 @@
+@@ -3002,6 +3005,141 @@
      drain();
    endtask
  
@@ -166,7 +166,7 @@ Revision A1 stall in the reference model and the bench
    // Revision A1
    task automatic test_revision_a1();
      logic [31:0] id_value;
-@@ -2777,6 +2915,11 @@
+@@ -3014,6 +3152,11 @@
      cfg_write_reg(ADDR_ID, 32'hFFFF_FFFF);
      expect_reg(ADDR_ID, id_value, "ID after a write");
      drain();
@@ -180,7 +180,7 @@ Revision A1 stall in the reference model and the bench
    initial begin
 --- a/tb/rob_ref_pkg.sv
 +++ b/tb/rob_ref_pkg.sv
-@@ -158,6 +158,10 @@
+@@ -162,6 +162,10 @@
      bit [SLOT_BITS-1:0] pipe_slot [6];
      bit [WAVE_BITS-1:0] last_pick;
  
@@ -191,7 +191,7 @@ Revision A1 stall in the reference model and the bench
      // Beat accepted at the previous edge, decided at this one
      bit tag_valid;
      bit [WAVE_BITS-1:0] tag_wave;
-@@ -246,6 +250,8 @@
+@@ -250,6 +254,8 @@
          pipe_slot[k] = 0;
        end
        last_pick = WAVE_BITS'(WAVES - 1);
@@ -200,7 +200,7 @@ Revision A1 stall in the reference model and the bench
        tag_valid = 0;
        tag_wave = 0;
        tag_slot = 0;
-@@ -532,7 +538,7 @@
+@@ -536,7 +542,7 @@
          pipe_slot[k] = pipe_slot[k-1];
        end
        pipe_valid[0] = 0;
@@ -209,7 +209,7 @@ Revision A1 stall in the reference model and the bench
          for (int k = 1; k <= WAVES; k++) begin
            int w;
            w = (int'(last_pick) + k) % WAVES;
-@@ -703,6 +709,10 @@
+@@ -707,6 +713,10 @@
        alloc_pending_slot = accepted_slot;
        info.entries_used = 4'(entries_used());
  
@@ -220,7 +220,7 @@ Revision A1 stall in the reference model and the bench
        // Register updates, with a write at the same edge
        begin
          bit [3:0] status_new;
-@@ -762,6 +772,7 @@
+@@ -766,6 +776,7 @@
        if (q != other.q || waiting != other.waiting || satisfied != other.satisfied || last_pick != other.last_pick) return 0;
        if (alloc_pending != other.alloc_pending || alloc_pending_slot != other.alloc_pending_slot) return 0;
        if (alloc_pending_wave != other.alloc_pending_wave) return 0;

@@ -11,7 +11,7 @@ Revision A2 stall disable in the reference model and the bench
    logic clk = 0;
    logic clk_cfg = 0;
    int edge_count = 0;
-@@ -204,6 +206,9 @@
+@@ -205,6 +207,9 @@
    int cfg_gap_after_reset = 1;
    int ack_latency_min = 1000;
    int ack_latency_max = 0;
@@ -21,7 +21,7 @@ Revision A2 stall disable in the reference model and the bench
    localparam int HOST_IDLE = 0;
    localparam int HOST_REQUEST = 1;
    localparam int HOST_RELEASE = 2;
-@@ -235,6 +240,15 @@
+@@ -236,6 +241,15 @@
    } beat_t;
    beat_t beats [$];
    beat_t offer;
@@ -37,7 +37,7 @@ Revision A2 stall disable in the reference model and the bench
    bit offering = 0;
    beat_t idle_beat;
    logic [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15;
-@@ -268,6 +282,7 @@
+@@ -269,6 +283,7 @@
    int full_entries_count = 0;
    int reserved_count = 0;
    int kept_count = 0;
@@ -45,7 +45,7 @@ Revision A2 stall disable in the reference model and the bench
  
    event tick;
  
-@@ -315,10 +330,21 @@
+@@ -316,10 +331,21 @@
      end
    end
  
@@ -68,7 +68,7 @@ Revision A2 stall disable in the reference model and the bench
        clk_cfg = !clk_cfg;
      end
    end
-@@ -628,14 +654,14 @@
+@@ -629,14 +655,14 @@
    function automatic void check_rules(int n);
      bit judge_data;
      judge_data = judging && n >= reset_entry + RESET_SETTLE;
@@ -85,7 +85,7 @@ Revision A2 stall disable in the reference model and the bench
    endfunction
  
    // Agents learn what the ports did at this edge
-@@ -968,6 +994,8 @@
+@@ -969,6 +995,8 @@
      if (trace) print_trace(n);
      check_rules(n);
      observe(n);
@@ -94,7 +94,7 @@ Revision A2 stall disable in the reference model and the bench
  
      if (n % 2000 == 0 && n > 0)
        say($sformatf("releases %0d stored %0d buffered %0d dropped %0d ret_ready low %0d model copies %0d",
-@@ -989,6 +1017,11 @@
+@@ -990,6 +1018,11 @@
        if (issue_mode == MODE_RANDOM) engine_wait();
        engine_done(n);
      end
@@ -106,7 +106,7 @@ Revision A2 stall disable in the reference model and the bench
      engine_memory(n);
      draw_idle();
      drive_idle_bus();
-@@ -1001,6 +1034,7 @@
+@@ -1002,6 +1035,7 @@
      logic [31:0] rdata;
      ack = cfg_ack;
      rdata = cfg_rdata;
@@ -114,7 +114,7 @@ Revision A2 stall disable in the reference model and the bench
  
      if (cfg_reset_left > 0) cfg_low_count++;
      else cfg_low_count = 0;
-@@ -1019,6 +1053,7 @@
+@@ -1020,6 +1054,7 @@
            cfg_wdata = host_op.wdata;
            host_state = HOST_REQUEST;
            host_cycle = 0;
@@ -122,7 +122,7 @@ Revision A2 stall disable in the reference model and the bench
            host_relaxed = cfg_first_after_reset || !rst_n;
            cfg_first_after_reset = 0;
            event_now.kind = EVENT_START;
-@@ -1052,7 +1087,7 @@
+@@ -1053,7 +1088,7 @@
            host_result[host_op.id] = rdata;
            host_abandoned[host_op.id] = 0;
            host_held = rdata;
@@ -131,7 +131,7 @@ Revision A2 stall disable in the reference model and the bench
            if (host_hold == 0) cfg_req = 0;
            host_state = HOST_RELEASE;
          end else if (host_cycle > (host_relaxed ? 40 : 12)) begin
-@@ -1079,7 +1114,7 @@
+@@ -1080,7 +1115,7 @@
          end else begin
            host_finished = host_op.id;
            host_state = HOST_GAP;
@@ -140,7 +140,7 @@ Revision A2 stall disable in the reference model and the bench
          end
        end
        HOST_GAP: begin
-@@ -2605,14 +2640,16 @@
+@@ -2611,14 +2646,16 @@
      foreach (unmapped[k]) expect_reg(unmapped[k], 0, "unmapped address");
  
      say("regs: writable fields and ignored writes");
@@ -159,7 +159,7 @@ Revision A2 stall disable in the reference model and the bench
      cfg_write_reg(ADDR_INJECT, 32'h7FFF_FFFF);
      expect_reg(ADDR_INJECT, 32'h43FF_FFFF, "INJECT fields");
      cfg_write_reg(ADDR_INJECT, 32'hBC00_0000);
-@@ -3134,15 +3171,15 @@
+@@ -3140,15 +3177,15 @@
      drain();
    endtask
  
@@ -180,7 +180,7 @@ Revision A2 stall disable in the reference model and the bench
      cfg_write_reg(ADDR_ID, 32'hFFFF_FFFF);
      expect_reg(ADDR_ID, id_value, "ID after a write");
      drain();
-@@ -3152,6 +3189,7 @@
+@@ -3158,6 +3195,7 @@
      a1_stall_case(10, 12, 16, "direct writes to its bank hold the beat through a long stall");
      a1_stall_reset();
      a1_flag_cases();
@@ -188,7 +188,7 @@ Revision A2 stall disable in the reference model and the bench
    endtask
  
    // Revision A1 uncorrectable flag: one release of an injected beat, with the error in the given slices
-@@ -3271,6 +3309,577 @@
+@@ -3277,6 +3315,577 @@
      drain();
    endtask
  
@@ -766,7 +766,7 @@ Revision A2 stall disable in the reference model and the bench
    initial begin
      rob_ref first;
      first = new;
-@@ -3295,7 +3904,7 @@
+@@ -3302,7 +3911,7 @@
        "reset_clk": test_reset_clk();
        "reset_cfg": test_reset_cfg();
        "reset_both": test_reset_both();
@@ -777,7 +777,7 @@ Revision A2 stall disable in the reference model and the bench
      cycles(10);
 --- a/tb/rob_ref_pkg.sv
 +++ b/tb/rob_ref_pkg.sv
-@@ -17,7 +17,8 @@
+@@ -17,10 +17,11 @@
    localparam logic [5:0] ADDR_WAITING = 6'h09;
  
    localparam logic [31:0] INJECT_FIELDS = 32'hC3FF_FFFF;
@@ -785,9 +785,13 @@ Revision A2 stall disable in the reference model and the bench
 +  localparam logic [31:0] CONTROL_FIELDS = 32'h0000_0007;
 +  localparam logic [31:0] ID_VALUE = {PART_NUMBER, 8'(CB_ENTRIES), 8'hA2};
  
+   // Identifier and size of the delivered build
+-  localparam logic [31:0] DELIVERED_ID = 32'hB10B_04A1;
++  localparam logic [31:0] DELIVERED_ID = 32'hB10B_04A2;
+   localparam int DELIVERED_ENTRIES = 4;
+ 
    // STATUS flags
-   localparam int FLAG_UNEXPECTED = 0;
-@@ -159,9 +160,11 @@
+@@ -163,9 +164,11 @@
      bit [SLOT_BITS-1:0] pipe_slot [6];
      bit [WAVE_BITS-1:0] last_pick;
  
@@ -800,7 +804,7 @@ Revision A2 stall disable in the reference model and the bench
  
      // Beat accepted at the previous edge, decided at this one
      bit tag_valid;
-@@ -182,7 +185,7 @@
+@@ -186,7 +189,7 @@
      bit [SLOT_BITS-1:0] alloc_pending_slot;
  
      // Registers: CONTROL and INJECT are shared, the rest has one record for each request timing still possible
@@ -809,7 +813,7 @@ Revision A2 stall disable in the reference model and the bench
      bit [31:0] inject;
      regs_t variants [$];
      bit traffic_write;
-@@ -262,7 +265,7 @@
+@@ -266,7 +269,7 @@
        alloc_pending = 0;
        alloc_pending_wave = 0;
        alloc_pending_slot = 0;
@@ -818,7 +822,7 @@ Revision A2 stall disable in the reference model and the bench
        inject = 0;
        for (int k = 0; k < 2; k++) begin
          status_pipe[k] = 0;
-@@ -292,7 +295,7 @@
+@@ -296,7 +299,7 @@
      function bit [31:0] read(regs_t regs, logic [5:0] addr);
        case (addr)
          ADDR_ID: return ID_VALUE;
@@ -827,7 +831,7 @@ Revision A2 stall disable in the reference model and the bench
          ADDR_STATUS: return {23'b0, regs.uncorrectable, 4'b0, regs.status};
          ADDR_PROTOCOL_ERRORS: return {16'b0, regs.protocol_errors};
          ADDR_ERR_SINGLE: return {16'b0, regs.err_single};
-@@ -305,6 +308,17 @@
+@@ -309,6 +312,17 @@
        endcase
      endfunction
  
@@ -845,7 +849,7 @@ Revision A2 stall disable in the reference model and the bench
      function int entries_used();
        int count = 0;
        for (int e = 0; e < CB_ENTRIES; e++) count += int'(entry_valid[e]);
-@@ -417,6 +431,7 @@
+@@ -421,6 +435,7 @@
          q.rel_wave = 0;
          q.rel_slot = 0;
          q.rel_error = 0;
@@ -853,7 +857,7 @@ Revision A2 stall disable in the reference model and the bench
          return;
        end
  
-@@ -711,9 +726,8 @@
+@@ -715,9 +730,8 @@
        alloc_pending_slot = accepted_slot;
        info.entries_used = 4'(entries_used());
  
@@ -864,7 +868,7 @@ Revision A2 stall disable in the reference model and the bench
  
        // Register updates, with a write at the same edge
        begin
-@@ -766,8 +780,12 @@
+@@ -770,8 +784,12 @@
        end
        if (traffic_write && traffic_addr == ADDR_INJECT) inject = traffic_wdata & INJECT_FIELDS;
        else if (armed_used) inject[31] = 0;

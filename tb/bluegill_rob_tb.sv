@@ -129,6 +129,7 @@ module bluegill_rob_tb;
   string test_name;
   int seed;
   bit trace;
+  bit entries_copy;
   int watchdog_edges;
   int errors = 0;
   bit finished = 0;
@@ -1307,6 +1308,10 @@ module bluegill_rob_tb;
     int random_cycles;
     int figure;
     limit = CB_ENTRIES >= 4 ? 850 : 800;
+
+    // Measure the release figure at the delivered size, except in a copy built at another size
+    if (!entries_copy && CB_ENTRIES != DELIVERED_ENTRIES)
+      fail($sformatf("workload: the build has %0d entries, the delivered build %0d", CB_ENTRIES, DELIVERED_ENTRIES));
 
     say("workload: 32 waves in step, returns in issue order");
     mem_order = ORDER_ISSUE;
@@ -2590,6 +2595,7 @@ module bluegill_rob_tb;
 
     say("regs: reset values of every address");
     expect_reg(ADDR_ID, ID_VALUE, "ID");
+    if (!entries_copy) expect_reg(ADDR_ID, DELIVERED_ID, "ID of the delivered build");
     expect_reg(ADDR_CONTROL, 32'h3, "CONTROL reset");
     expect_reg(ADDR_STATUS, 0, "STATUS reset");
     expect_reg(ADDR_PROTOCOL_ERRORS, 0, "PROTOCOL_ERRORS reset");
@@ -3004,6 +3010,7 @@ module bluegill_rob_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     trace = $test$plusargs("trace");
+    entries_copy = $test$plusargs("entries_copy");
     watchdog_edges = 40000;
     say($sformatf("test %s, %0d conflict-buffer entries, clk period %0.3f ns", test_name, CB_ENTRIES, period_ns));
     start_up();

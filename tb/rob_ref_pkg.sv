@@ -19,6 +19,10 @@ package rob_ref_pkg;
   localparam logic [31:0] INJECT_FIELDS = 32'hC3FF_FFFF;
   localparam logic [31:0] ID_VALUE = {PART_NUMBER, 8'(CB_ENTRIES), 8'hA0};
 
+  // Identifier and size of the delivered build
+  localparam logic [31:0] DELIVERED_ID = 32'hB10B_04A0;
+  localparam int DELIVERED_ENTRIES = 4;
+
   // STATUS flags
   localparam int FLAG_UNEXPECTED = 0;
   localparam int FLAG_DUPLICATE = 1;
