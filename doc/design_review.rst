@@ -148,10 +148,9 @@ it.
      - Resetting ``clk`` alone during a register read could return cleared
        or mixed data with a normal acknowledge.
      - medium
-     - The crossing data registers, and the acknowledge flop that guards
-       them, are kept out of reset, and the minimum ``rst_n`` of 64 ``clk``
-       cycles outlasts an acknowledge already in the ``clk_cfg``
-       synchronizer.
+     - The crossing data registers and the acknowledge flop are kept out
+       of reset, so a reset of ``clk`` alone never changes held read data
+       before it is sampled.
      - ``reset_clk``, with a read in each cycle of the crossing
 
 Review of the changes after the first full pass

@@ -109,8 +109,10 @@ sequencer must discard every return, completion and wait that was in flight
 when ``rst_n`` was asserted, before ``rst_n`` is released.
 
 While the ``clk`` domain is in reset, ``ret_ready`` and ``seq_ready`` are
-low. ``seq_ready`` rises at the first edge out of reset, and from the next
-edge on the block samples the sequencer and return inputs.
+low. ``seq_ready`` and ``ret_ready`` rise at the last edge at which the
+``clk`` domain is in reset. From the next edge, the first out of reset, the
+block samples the sequencer and return inputs and executes register
+requests.
 
 Sequencer
 ---------
@@ -118,9 +120,9 @@ Sequencer
 The sequencer must follow these rules:
 
 * Drive no valid before ``seq_ready`` is high.
-* Send no memory request for a vector load unless ``seq_alloc_valid`` is
-  high in the cycle after its issue, and put ``seq_alloc_slot`` of that
-  cycle on the request. A refused load may be issued again later.
+* Send no memory request for a vector load sampled at edge n unless
+  ``seq_alloc_valid`` is high at edge n+1, and put ``seq_alloc_slot`` of
+  that edge on the request. A refused load may be issued again later.
 * Stop issuing vector loads to wave ``w`` when ``seq_ring_full[w]`` is high.
   The bit rises with 7 slots allocated, so a sequencer that acts on it one
   cycle late still finds the eighth slot free. An issue two cycles late is

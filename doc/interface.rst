@@ -36,7 +36,8 @@ asserted asynchronously and released synchronously inside the block.
    * - ``clk_cfg``
      - in
      - 1
-     - Register port clock, 10 ns, asynchronous to ``clk``
+     - Register port clock, 10 ns or longer, asynchronous to ``clk``. Its
+       cycles need not be equal
    * - ``rst_n``
      - in
      - 1
@@ -292,9 +293,10 @@ STATUS.UNDERFLOW and is counted in PROTOCOL_ERRORS. The release of a
 vector load decrements vm at the edge at which ``rel_valid`` is registered.
 When several events meet on one counter at one edge, they all apply: an
 issue and a completion of one wave at one edge leave vm unchanged, and an
-issue, a completion and a release leave it one lower. The release's decrement is applied before a completion's, and a
-completion whose decrement would take the counter below 0 is the one
-refused. A release that finds vm at 0, which can happen only after a
+issue, a completion and a release leave it one lower. The release's decrement is applied before a
+completion's. A completion is refused when its counter is 0 after the
+release's decrement, even when an issue of that counter is accepted at the
+same edge. A release that finds vm at 0, which can happen only after a
 spurious completion, leaves it at 0 and is not flagged.
 
 Wait and wake
@@ -336,6 +338,9 @@ An accepted beat is checked against its slot.
    * - allocated and already returned
      - Dropped (duplicate). STATUS.DUPLICATE, PROTOCOL_ERRORS incremented
 
+Memory must return each load once. A copy that arrives after its slot has
+been allocated again is stored as the new load's data.
+
 The check is made at the edge after the acceptance edge, but its outcome is
 that of the slot state after the updates of the acceptance edge, not
 counting an allocation made at that edge. A slot stays returned until
@@ -370,7 +375,7 @@ priority is: a release read, then the write of a beat accepted three edges
 earlier, then the drain of one conflict-buffer entry. A beat whose bank is
 being read at its write edge is put in a conflict-buffer entry, and is
 written later at an edge at which its bank is free. Each slice has
-``CB_ENTRIES`` entries (6 in this revision); all slices keep the same
+``CB_ENTRIES`` entries (4 in this revision); all slices keep the same
 entries in lockstep.
 
 The decisions for bank edge n+2 are made at edge n, from the tag of the
@@ -488,7 +493,7 @@ ignores writes. Fields that are not listed read 0.
    * - 0x00
      - ID
      - RO
-     - 0xB10B06A0
+     - 0xB10B04A0
      - [31:16] part number 0xB10B, [15:8] conflict-buffer entries, [7:0]
        revision (0xA0 for revision A0, 0xA1 for A1, 0xA2 for A2)
    * - 0x01
@@ -543,8 +548,10 @@ ignores writes. Fields that are not listed read 0.
 STATUS and PROTOCOL_ERRORS take a dropped beat three edges after its
 acceptance edge. STATUS, PROTOCOL_ERRORS, ERR_SINGLE and ERR_DOUBLE take
 every other event two edges after the edge at which it is seen at the ports
-(for an error in a release, the edge of ``rel_valid``). RELEASES and
-FULL_CYCLES take theirs one edge after it.
+(for an error in a release, the edge of ``rel_valid``). RELEASES takes a
+release at the edge at which ``rel_valid`` is registered. FULL_CYCLES takes
+a cycle with ``ret_ready`` low one edge after the edge at which
+``ret_ready`` is registered low.
 
 PROTOCOL_ERRORS adds every refused event that it takes at an edge: a
 dropped beat, a refused issue and each refused completion count one each. A
@@ -557,7 +564,9 @@ also BIT_B when TWO is 1, inverted in every slice whose bit in SLICES is 1.
 ARM is read at the edge after the acceptance edge, at which the beat is
 checked: a beat accepted at edge A is the one armed when ARM is 1 before the
 updates of edge A+1, and ARM is cleared at edge A+1. A write that sets ARM
-at edge A therefore arms a beat accepted at edge A. Bit positions count
+at edge A therefore arms a beat accepted at edge A. The beat takes BIT_A,
+BIT_B, TWO and SLICES as they stand with ARM before the updates of edge
+A+1. Bit positions count
 within one slice's stored word: 0 to 255 are data bits, 256 to 264 check
 field 0, 265 to 273 check field 1, 274 to 276 the format code, and 277 to
 511 flip nothing. When TWO is 1 and BIT_B equals BIT_A, the bit is inverted
@@ -581,8 +590,10 @@ Registers that meet the hardware
      - A write that sets ARM at the edge at which ARM is consumed leaves ARM
        set for the next beat
    * - CONTROL
-     - RELEASE_ENABLE written 0 at edge n stops picks from edge n+1 on; a
-       pick at edge n still releases
+     - RELEASE_ENABLE written 0 at edge n stops picks from edge n+1 on, and
+       a pick at edge n still releases. CORRECT_ENABLE written at edge W
+       applies to the releases registered at W+3 and later, not to those at
+       W+1 and W+2
 
 A read at edge n returns the register's value before the updates of edge n.
 
@@ -612,9 +623,8 @@ synchronous reset or none.
      - ``cfg_ack`` low; requests ignored
 
 The 64 cycles cover the synchronizer and the registered reset copies of the
-slices, and outlast an acknowledge that has already entered the ``clk_cfg``
-synchronizer (3 ``clk_cfg`` cycles, 30 ns), so that held read data stays
-stable until it is sampled.
+slices. The read-data register has no reset, so a reset of the ``clk``
+domain never changes held read data before it is sampled.
 
 ``ret_ready`` and ``seq_ready`` are gated by the synchronized reset, so
 they are low in every cycle at whose end the ``clk`` domain is in reset.

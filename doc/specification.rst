@@ -586,9 +586,9 @@ Resets. Inside the block the resets are built as follows:
 The logic takes the reset at the fourth edge after ``rst_n`` falls and
 leaves it at the fourth edge after it rises, one edge later when the
 synchronizer resolves late. The minimum length of 64 ``clk`` cycles (75 ns)
-covers this with a wide margin and outlasts a register acknowledge already
-in the ``clk_cfg`` synchronizer (3 ``clk_cfg`` cycles, 30 ns). The 4
-``clk_cfg`` cycles of ``rst_cfg_n`` cover its synchronizer and one edge of
+covers this with a wide margin. The read-data register has no reset, so a
+reset of the ``clk`` domain never changes held read data before it is
+sampled. The 4 ``clk_cfg`` cycles of ``rst_cfg_n`` cover its synchronizer and one edge of
 reset.
 
 Returns, completions and waits still in flight outside the block when
@@ -629,8 +629,9 @@ The request registers, the read-data register, the acknowledge flop and both
 synchronizers have no reset (S3). The acknowledge flop follows the
 synchronized request, so it is defined three ``clk`` edges after the request
 flop has been reset, which the power-up rule of *Integration notes*
-ensures. During a reset of the ``clk`` domain alone no request is executed,
-and the acknowledge flop and the read data keep their state. A request
+ensures. During a reset of the ``clk`` domain alone no request is executed
+and the read data keeps its state. The acknowledge flop still falls when the
+synchronized request falls. A request
 executed before the reset therefore completes its handshake with the result
 from before the reset, and one not yet executed waits and is executed after
 the reset on the reset register values. A reset of ``clk_cfg`` alone clears
@@ -1113,15 +1114,19 @@ flat hold slack is +8.0 ps at SS and +3.6 ps at FF for A0, and +4.7 ps and
 Sizing parameter
 ----------------
 
-``CB_ENTRIES`` sets the conflict-buffer entries of every slice. It is 6 in
-this revision, and any value from 2 to 6 must build and pass. ``ENTRY_BITS``
-follows from it in ``rob_pkg`` and is 3 with six entries, so the entry codes 6
-and 7 never appear on a load or drain command. ID[15:8] reports the value.
+``CB_ENTRIES`` sets the conflict-buffer entries of every slice. It is 4,
+the planned size, and any value from 2 to 6 must build and pass.
+``ENTRY_BITS`` follows from it in ``rob_pkg`` and is 2 with four entries.
+ID[15:8] reports the value.
 
 The sustained workload run must release at least 850 beats per 1,000 cycles
-with four entries, and a build with two entries must reach 800. The workload
-run itself fails below 850 with four or more entries and below 800 with
-fewer. With banks spread evenly, a beat meets the read of its bank at about
+with four entries, and a build with two entries must reach 800. The run
+sends 32 waves in step, returned in issue order at 48 cycles, then 32 waves
+with full rings, returned in random order at 16 to 160 cycles. It fails
+below 850 with four or more entries and below 800 with fewer. Other traffic
+can release less. With two entries, eight waves in step whose numbers share
+bits 1:0, returned in issue order, can settle near two thirds of a beat per
+cycle. With banks spread evenly, a beat meets the read of its bank at about
 one edge in four, and a buffered entry finds its bank free of both the read
 and the direct write at about 9 edges in 16. An entry is then held for about
 2.8 decision edges, one edge before it can drain and about 1.8 waiting, which
@@ -1131,7 +1136,10 @@ waits for its bank. The release rate also depends on how often no wave's
 oldest slot has returned, which the workload's memory latencies decide.
 
 The minimum figures are measured on copies of the RTL with ``CB_ENTRIES`` set
-to the size under test. Each copy runs every testbench test and the workload.
+to the size under test. Each copy runs every testbench test and the workload
+with ``+entries_copy``. Without it, the ``regs`` run expects the delivered
+identifier, 0xB10B04A0 in A0, and the ``workload`` run fails unless the build
+has the delivered four entries.
 
 .. list-table:: Make targets for the sizing parameter
    :header-rows: 1
