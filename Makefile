@@ -120,6 +120,12 @@ handoff-a0: layout $(SLICE_LIBS) $(SLICE_LEF) $(TOP_LIBS)
 # synthesis, and last the sign-off of both revisions with A2's own checks.
 # A1's sign-off and own checks together peaked at about 24 GB in r22.
 SIGNOFF_JOBS ?= 4
+
+# Give RECORD=1 after a change that moves the sign-off figures. Each run then
+# writes its figures to runs/signoff.csv in place of comparing them, and the
+# file is committed after the run.
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+
 signoff: restamp .WAIT
 	@status=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-slice signoff-top own-checks || status=1; \
@@ -129,21 +135,21 @@ signoff: restamp .WAIT
 	exit $$status
 
 signoff-slice: $(SLICE_BUILD)/8_final.gds $(SLICE_LIBS) $(SLICE_LEF)
-	$(SIGNOFF) run $(SLICE_CONFIG) --out build/signoff/rob_slice > build/signoff_rob_slice.log 2>&1; \
+	$(SIGNOFF) run $(SLICE_CONFIG) $(SIGNOFF_RECORD) --out build/signoff/rob_slice > build/signoff_rob_slice.log 2>&1; \
 	status=$$?; tail -40 build/signoff_rob_slice.log; exit $$status
 
 signoff-top: $(TOP_BUILD)/8_final.gds $(TOP_LIBS)
-	$(SIGNOFF) run $(TOP_CONFIG) --out build/signoff/bluegill_rob > build/signoff_bluegill_rob.log 2>&1; \
+	$(SIGNOFF) run $(TOP_CONFIG) $(SIGNOFF_RECORD) --out build/signoff/bluegill_rob > build/signoff_bluegill_rob.log 2>&1; \
 	status=$$?; tail -40 build/signoff_bluegill_rob.log; exit $$status
 
 # Revision A1: the command on the A1 database against the patched RTL
 signoff-a1: handoff-a1 $(A1_BUILD)/1_synth.v a1-rtl
-	$(SIGNOFF) run $(A1_CONFIG) --out build/signoff/bluegill_rob_a1 > build/signoff_bluegill_rob_a1.log 2>&1; \
+	$(SIGNOFF) run $(A1_CONFIG) $(SIGNOFF_RECORD) --out build/signoff/bluegill_rob_a1 > build/signoff_bluegill_rob_a1.log 2>&1; \
 	status=$$?; tail -40 build/signoff_bluegill_rob_a1.log; exit $$status
 
 # Revision A2: the command on the A2 database against its patched RTL
 signoff-a2: handoff-a2 $(A2_BUILD)/1_synth.v a2-rtl
-	$(SIGNOFF) run $(A2_CONFIG) --out build/signoff/bluegill_rob_a2 > build/signoff_bluegill_rob_a2.log 2>&1; \
+	$(SIGNOFF) run $(A2_CONFIG) $(SIGNOFF_RECORD) --out build/signoff/bluegill_rob_a2 > build/signoff_bluegill_rob_a2.log 2>&1; \
 	status=$$?; tail -40 build/signoff_bluegill_rob_a2.log; exit $$status
 
 own-checks: handoff-a0

@@ -28,8 +28,7 @@ reason = "both A1 changes are built from A0's spare cells and rewired through V1
 # The nets whose V1 vias A1 adds or removes, with each via's place. A new via
 # connects a pin of a rerouted net or a spare input, and a removed one is
 # left from a moved via or a tie whose loads moved. Written by
-# scripts/frozen_vias.py from the DEFs of A0 and A1 (r20d; r21 gives the
-# same 66 nets).
+# scripts/frozen_vias.py from the DEFs of A0 and A1 (r22).
 except = [
   "_00064_",  # VIA12 new at 115.209 537.687, removed at 115.209 537.723
   "_00462_",  # VIA12 new at 61.101 541.467, removed at 61.101 541.503
@@ -116,8 +115,8 @@ figure = "cells_resized"
 max = 0
 
 # The nets that the two change stages route again or cut to their driver,
-# the union of their lists (a1_final reports it): 476 in r20d and r21, no clock net
-# among them
+# the union of their lists as a1_final reports it, no clock net among them:
+# 476 in r22
 [[goal]]
 figure = "nets_rerouted"
 max = 476

@@ -82,7 +82,7 @@ figure = "cells_resized"
 max = 0
 
 # The nets that the change stages route again or cut to their driver, as
-# a2_final reports them: 267 in r25, no clock net among them (A1: 476)
+# a2_final reports them, no clock net among them: 267 in r25
 [[goal]]
 figure = "nets_rerouted"
 max = 267
