@@ -197,17 +197,16 @@ against concrete cases, from the requirements and the changed plan alone.
        select drives 37 loads instead of 34, and a third ``drain_entry`` bit
        adds eight command copies.
      - medium
-     - None to the sizing. The return tag is closed with six entries in
-       place, and its report is read at six.
-     - Return tag report of the top runs at six entries
+     - None to the sizing. The return tag is closed at the delivered size,
+       four entries, and its report is read there.
+     - Return tag report of the top, at four entries
    * - P4
-     - Six entries could be taken for logic added to reach a size, since the
-       workload gains nothing measurable from entries five and six at a mean
-       occupancy near 0.7.
+     - Six entries are logic added to reach a size, since the workload gains
+       nothing from entries five and six (943 releases per 1,000 cycles
+       against 946 with four, r22).
      - medium
-     - None. The entries are the size-setting parameter, accepted from 2 to
-       6, and they serve the function: they absorb longer conflict bursts
-       before ``ret_ready`` falls.
+     - ``CB_ENTRIES`` is 4, the planned size. Every size from 2 to 6 still
+       builds and passes.
      - ``make entries``, every bench test at each size from 2 to 6
    * - P5
      - The reference check stayed at four entries. The conflict run fills
@@ -516,3 +515,50 @@ Faults found by A2's runs
        it patches stays (r25, attempt 6).
      - The stage's check of the shapes from V4 up, the sign-off command's
        ``routing`` and ``frozen``, the XOR of A1 and A2
+
+Review of the change to four entries
+------------------------------------
+
+``CB_ENTRIES`` went from 6 to 4 and the slice core from 3,014 to 2,983
+sites, so A0 is laid out again and A1 and A2 are made again on it. The
+change was checked against the requirements, the specification and the
+scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A1's and A2's ``[frozen]`` except lists and ``nets_rerouted`` caps
+       belong to the six-entry layout. With four entries A1's stall builds
+       the nonempty condition from two NAND pairs and no merge gate, so the
+       list names gates that no longer exist, and the new A0 layout gives
+       the numbered nets and tie nets other places. The first new V1 via
+       on a net outside the list fails ``frozen``.
+     - high
+     - Both except lists are written again by ``scripts/frozen_vias.py``
+       from the DEFs of the new layouts, and both caps are set to the
+       counts that the new stages report.
+     - A1 and A2 sign-off, ``frozen`` and ``goals``
+   * - X2
+     - The bench computed the expected identifier from ``CB_ENTRIES``, so a
+       build delivered at another size passed every test.
+     - medium
+     - The ``regs`` run expects 0xB10B04A0 and the ``workload`` run fails
+       unless the build has four entries, except in the copies that
+       ``scripts/entries.sh`` runs with ``+entries_copy``.
+     - Bench, seen to fail on the six-entry RTL and pass at four
+   * - X3
+     - The slice input hold budget derives to about 42 ps, and the slices
+       kept 35 ps because they were not to be built again. The four-entry
+       layout builds them again, and A1 and A2 cannot add hold cells.
+     - low
+     - None. The budget stays at 35 ps, because flat hold at SS and FF over
+       both levels times the slice inputs with the real clock at every pin,
+       and A0, A1 and A2 must each keep it positive at FF.
+     - Flat timing of A0, A1 and A2

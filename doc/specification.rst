@@ -1105,7 +1105,7 @@ the 35 ps that the slices were signed off with.
      - +17.2 ps
      - +15.9 ps
 
-The slices keep 35 ps and are not built again. Flat hold at SS and FF over
+The slices keep the 35 ps budget. Flat hold at SS and FF over
 both levels is the check that covers their inputs, since it times the
 assembled block with the real clock at every slice pin. In r20 the worst
 flat hold slack is +8.0 ps at SS and +3.6 ps at FF for A0, and +4.7 ps and
