@@ -170,11 +170,31 @@ proc clock_sink_groups {} {
   return $groups
 }
 
+# Put a buffer between a clock pin and its net. insert_buffer ignores a net
+# whose only load is that pin, which is how a clock gate alone on its leaf
+# is wired, so the buffer is made in the database. It is placed on the pin's
+# cell and legalized with the tree.
+proc delay_clock_pin {pin master_name buffer_name net_name} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $buffer_name]
+  set delayed [odb::dbNet_create $block $net_name]
+  $delayed setSigType CLOCK
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+}
+
 # Delay early leaf nets of the tree, one buffer stage a pass, until each is
 # within the tolerance of the latest leaf. The latest sinks are left as they
-# are, so the insertion delay does not grow. A net with a single sink, such
-# as an SRAM clock pin on its own buffer, is left alone, because the buffer
-# insertion ignores the net there.
+# are, so the insertion delay does not grow. An SRAM clock pin on its own
+# buffer is left alone here, since delay_macro_clocks times it against the
+# registers.
 proc balance_clock_leaves {master_name tolerance passes} {
   set groups [clock_sink_groups]
   set target 0
@@ -189,7 +209,8 @@ proc balance_clock_leaves {master_name tolerance passes} {
     set delayed 0
     set inserted {}
     dict for {net pins} $groups {
-      if {[llength $pins] < 2 || [latest_arrival $pins] > $target - $tolerance} continue
+      if {[latest_arrival $pins] > $target - $tolerance} continue
+      if {[llength $pins] == 1 && [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] isBlock]} continue
       set x 0
       set y 0
       foreach pin $pins {
@@ -199,9 +220,13 @@ proc balance_clock_leaves {master_name tolerance passes} {
         set y [expr {$y + $inst_y / double($dbu)}]
       }
       set count [llength $pins]
-      insert_buffer -buffer_cell $master_name -net $net -load_pins $pins \
-        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name clkdelay_$added -net_name clknet_delay_$added
+      if {$count == 1} {
+        delay_clock_pin [lindex $pins 0] $master_name clkdelay_$added clknet_delay_$added
+      } else {
+        insert_buffer -buffer_cell $master_name -net $net -load_pins $pins \
+          -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+          -buffer_name clkdelay_$added -net_name clknet_delay_$added
+      }
       dict set groups $net {}
       set delayed_net [get_nets -of_objects [lindex $pins 0]]
       dict set groups $delayed_net $pins
