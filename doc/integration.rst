@@ -10,7 +10,7 @@ estimate. The LEF and Liberty views of the hand-off are binding.
 Outline and pins
 ----------------
 
-The macro is about 169 um wide and 1,034 um tall. Its eight lane slices are
+The macro is 167.562 um wide and 1,077.030 um tall. Its eight lane slices are
 stacked in one column with the top's logic in a band across the middle, so
 the bits of slice ``s`` (lanes ``8s`` to ``8s+7``) leave the west and east
 edges beside that slice. Slice 0 is at the south end and slice 7 at the north

@@ -713,9 +713,9 @@ the spread of a cluster's own cells.
      - 3 by 3, 25 um from the farthest corner
    * - Slice pockets behind the 64x21 macros (about 28 by 22 um)
      - 1 in each
-   * - Band (169 by 26 um)
+   * - Band (168 by 27 um)
      - 4 in a row, 25 um from the farthest corner
-   * - Channels (169 by 10 um)
+   * - Channels (168 by 10 um)
      - 4 in each, 22 um from the farthest corner
    * - West and east strips (2 by 118 um beside each slice)
      - 3 beside each slice in each strip, at its mid-height and 39 um above
@@ -768,7 +768,7 @@ Floorplan
 ---------
 
 The die is a column of eight slices with the top's logic in a central band,
-about 169 by 1,034 um (6.1 to 1). Slices 0 to 3 sit below the band and are
+167.6 by 1,077.0 um (6.4 to 1), as the outline below gives it. Slices 0 to 3 sit below the band and are
 placed MX, slices 4 to 7 above it and are placed R0, so that every slice's
 command, status, clock and scan edge faces the band while returns stay on the
 west and releases on the east. Partitions route M2 to M6 and the top M2 to
@@ -845,9 +845,10 @@ channels between slices are 10 um (37 rows, within the 12 um
 allowed) and hold repeaters for the command buses, the clock trunk buffers,
 the reset copies and spares. The strips on the four sides are about 2 um. The
 west and east strips hold the port buffers of the data buses, and the north
-and south strips hold no logic. The die is then
+and south strips hold no logic. The first estimate of the die was then
 8 x 118 + 26 + 6 x 10 + 2 x 2 = 1,034 um tall and 165 + 2 x 2 = 169 um wide.
-The floorplan script rounds every edge to the placement grid.
+The outline at RTL freeze below replaces it, and the floorplan script rounds
+every edge to the placement grid.
 
 .. list-table:: Slice positions (lower-left corner, die coordinates)
    :header-rows: 1
@@ -906,49 +907,20 @@ register ports, the clocks and the resets on its east edge.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis with four entries gave 17,041 cells a slice and 16,387
-at the top, about 152,700 in all against the planned 172,000. Each entry
-adds about 420 cells to a slice (277 scan flops, the drain select and a
-clock gate), so ``CB_ENTRIES`` is 6, the value in its range that comes
-nearest the planned size, and the planned size is corrected to what six
-entries give.
-
-.. list-table:: Cells at synthesis
-   :header-rows: 1
-
-   * - Level
-     - Four entries
-     - Six entries
-     - Six entries, decision one edge later
-   * - Slice
-     - 17,041
-     - 17,915
-     - 18,459
-   * - Top, its own cells
-     - 16,387
-     - 16,776
-     - 16,313
-   * - Block
-     - 152,715
-     - 160,096
-     - 163,985
+With four entries a slice synthesizes to 17,569 cells and the top to
+16,134 cells of its own, 156,686 in all, against the requirements' estimates
+of 20,000 a slice and 12,000 at the top (172,000). Each entry adds about
+420 cells to a slice (277 scan flops, the drain select and a clock gate).
 
 The slice's core is set by the macro columns and the 53% target. The
 height stacks two banks and their 64x21 macros with three gaps of about
-1.8 um, 450 rows (121.5 um). The six-entry slice synthesizes to 2,598 um2 of
-cells, 205 um2 more than with four entries. At the growth of the four-entry
-slice to routing, flops growing less than logic, that is about 4,000 um2 of
-routed cells with taps, hold buffers and spares, and with the 6,471 um2 of
-macros it needs 19,772 um2 of core at 53%. The core is therefore 3,014
-sites (162.76 um) wide, with 1.08 um from the core to each edge. The routed
-slice holds 3,983 um2 of standard cells and 6,471 um2 of macros in
-19,775 um2 of core, 52.9%.
-
-Moving the bank decision one edge after acceptance came after the freeze,
-to close the return tag's timing. It adds the slice's delay register of
-264 flops and removes the drained-slot bypass from the top. The outline is
-kept. The routed slice then holds 10,613 um2 of cells and macros, 53.7% of
-its core.
+1.8 um, 450 rows (121.5 um). A four-entry slice without the delay register
+of the bank decision routed to 3,744 um2 of standard cells with taps, hold
+buffers and spares (r07), and the delay register added 159 um2 to the
+routed six-entry slice (r15 to r19), so the four-entry slice needs about
+3,900 um2. With the 6,471 um2 of macros that is 19,570 um2 of core at 53%.
+The core is therefore 2,983 sites (161.08 um) wide, with 1.08 um from the
+core to each edge.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -958,24 +930,20 @@ its core.
      - Height (um)
      - Area (um2)
    * - Slice
-     - 164.92
-     - 123.66
-     - 20,394
+     - 163.242
+     - 123.660
+     - 20,187
    * - Die
-     - 169.24
-     - 1,077.30
-     - 182,319
+     - 167.562
+     - 1,077.030
+     - 180,469
 
-The die stacks eight slices, six 37-row channels (9.99 um), a band of 101
-rows (27.27 um) for the top's 2,307 um2 of cells at half density, and one
+The die stacks eight slices, six 37-row channels (9.99 um), a band of 100
+rows (27.00 um) for the top's 2,254 um2 of cells at half density, and one
 row at the south and two at the north. It is one slice wide plus a 2.16 um
-strip on each side. Both areas lie inside the goals of 20,600 and
-184,500 um2, which allow 1% over this outline.
-
-The floorplan script sizes the band from the synthesized top at each build.
-After the bank decision moved one edge later, the top holds 2,276 um2 of
-cells, so the band has 100 rows (27.00 um) and the die as built is 169.236
-by 1,077.030 um (182,271 um2), the DIEAREA of the top's DEF in r20.
+strip on each side. The floorplan script sizes the band from the
+synthesized top at each build. Both areas lie inside the goals of 20,600
+and 184,500 um2, the ceilings for a slice of up to six entries at 53%.
 
 Timing budgets
 --------------
