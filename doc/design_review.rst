@@ -562,3 +562,23 @@ scripts.
        both levels times the slice inputs with the real clock at every pin,
        and A0, A1 and A2 must each keep it positive at FF.
      - Flat timing of A0, A1 and A2
+   * - X4
+     - The slice's leaf balancing skipped every leaf net with a single
+       load. In the four-entry slice two mask-store slot gates sat alone on
+       their leaves, so their 16 registers stayed 150 and 180 ps before the
+       tree's latest sinks: flat skew 219.2 ps at SS against 85 ps, and flat
+       hold -22.6 ps at FF (r26, attempt 2).
+     - high
+     - A leaf with a single clock gate or register is delayed too, by a
+       buffer made ahead of its clock pin. Only an SRAM clock pin on its own
+       buffer is left to the macro balancing.
+     - Flat timing of A0, skew and hold (r26)
+   * - X5
+     - In the four-entry top, ``u_slice4``'s clock pin lies 36.7 ps after
+       ``u_slice3``'s at SS, so the flat skew is 90.4 ps against 85 ps, and
+       the top's input ports miss flat hold at FF by up to 21.7 ps into band
+       registers (r26, attempt 3).
+     - high
+     - Open. The top's clock legs and its port hold are to be traced and
+       mended, and A0 built again.
+     - Flat timing of A0 (``signoff/pending``, ``flat_timing``)

@@ -446,11 +446,11 @@ the nearest leaf buffer of the register tree.
 The tree builder leaves the gated groups at different latencies. The flow
 therefore delays every leaf net whose latest sink is more than 20 ps before
 the latest leaf at SS, one BUFx4 stage a pass, and a slot gate is delayed
-ahead of the gate. The latest leaves, those of the entries and the output
-register, are left as they are, so the slice's insertion delay does not
-grow. This took the spread of the slice's sinks at placement from 87.3 ps
-to 55.3 ps at SS and from 50.0 ps to 33.5 ps at FF, and the latest sink
-from 347.2 ps to 314.5 ps.
+ahead of the gate. A gate or register alone on its leaf gets its buffer
+ahead of its clock pin. The latest leaves, those of the entries and the
+output register, are left as they are, so the slice's insertion delay does
+not grow. In the four-entry slice the registers then lie from 305.2 ps to
+336.0 ps at SS at placement (r26).
 
 The band's registers hang on a tree of their own below a band root buffer.
 A ninth leg, with the same buffers and length of wire as the slice legs,

@@ -42,15 +42,15 @@ bluegill_rob_a2,synth_cells,16364
 bluegill_rob_a2,timed_endpoints,20694
 bluegill_rob_a2,wire_length_um,262345
 rob_slice,bench_releases_per_kcycle,943
-rob_slice,cell_area_um2,4074.06
-rob_slice,core_area_um2,19774.9
-rob_slice,die_area_um2,20393.5
+rob_slice,cell_area_um2,3751
+rob_slice,core_area_um2,19571.5
+rob_slice,die_area_um2,20186.5
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.006392
+rob_slice,hold_slack_ns,0.005694
 rob_slice,period_ns,1.176
-rob_slice,power_mw,40.7304
-rob_slice,setup_slack_ns,0.038571
-rob_slice,synth_cells,18451
-rob_slice,timed_endpoints,24324
-rob_slice,wire_length_um,344630
+rob_slice,power_mw,40.4304
+rob_slice,setup_slack_ns,0.011565
+rob_slice,synth_cells,17561
+rob_slice,timed_endpoints,22052
+rob_slice,wire_length_um,334310

@@ -20,115 +20,71 @@ notes and the design-review table. Run records are in `runs/`.
 
 ## State
 
-Revisions A0, A1 and A2 are signed off: release 1.2 (below). A2 adds
-CONTROL[2] STALL_DISABLE as a second metal-only change on A1's database
-(`doc/specification.rst`, Revision A2) and reuses A1's masks from V4 up.
+The conflict buffer has the planned four entries a slice (`CB_ENTRIES` 4;
+release 1.2 had six). Revision A0 has been laid out again at that size
+its slice is signed off, but its flat timing misses the skew and hold targets and the top has no sign-off verdict yet (see below). Revisions A1 and A2 have not yet been made on the new A0
+database, so release 1.2 (six entries, below) is still the last release
+signed off at every level, and no release at four entries is declared.
 
-The figures come from two runs:
+The figures of A0 come from r26 (`runs/r26_four_entries.rst`), attempt 3:
+`make signoff RECORD=1` from an empty `build/` in a fresh clone with an
+empty home folder, at commit `ed38023`, started at 06:42. It was stopped during the top's sign-off run, after the slice's sign-off and A0's own checks had ended.
+The clone lies in a folder with no locked limits beside it, so `lock` is
+not applicable there, and with `RECORD=1` each sign-off run writes its
+figures to `runs/signoff.csv` in place of comparing them, so `record` is
+not applicable either. The row of `rob_slice` in `runs/signoff.csv` is r26's; those of
+`bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2` are still release
+1.2's.
 
-- r24 (`runs/r24_signoff_run.rst`): one `make signoff` from an empty
-  `build/` in a fresh clone with an empty home folder, 4 h 37 min, which
-  built every level of A0, A1 and A2 and gave SIGNOFF PASS on `rob_slice`,
-  `bluegill_rob` and `bluegill_rob_a1` (28, 29 and 30 checks; `lock` was
-  not applicable in the clone). Its A0 and A1 products are byte for byte
-  r22's, the run of release 1.1 (`runs/r22_signoff_run.rst`). `signoff run
-  --release` from the project's checkout on r24's build passes on
-  `rob_slice` (29 checks), `bluegill_rob` (30) and `bluegill_rob_a1` (31),
-  and their record checks find the figures of `runs/signoff.csv`
-  unchanged. In r24, A2 failed `electrical` on the slew of the bit's 132 um
-  band crossing (0.60 ns at SS against 0.32 ns on 8 pins).
-- r25 (`runs/r25_a2_buffer.rst`): A2 built again on r24's build, after its
-  first stage gained a spare buffer on the crossing and a slew check.
-  `make a2-layout a2-xor` rebuilt A2's stages alone, since every A0 and A1
-  stage's inputs matched its key. Five attempts at the repair stage failed
-  and were fixed, each listed in the record; the sixth is the release's.
-  A2's sign-off is one `signoff run --release` from the project's checkout
-  at commit `954f24a`, with a `--record` run beside it.
+- `rob_slice`: SIGNOFF PASS, 27 checks. Setup +11.6 ps at SS, hold +5.7 ps
+  at FF, 52.5% utilization, 40.43 mW, IR drop 1.16%, 17,561 cells at
+  synthesis in sign-off's count.
+- `bluegill_rob`: routed with no router violation, 16,134 cells of its own
+  at synthesis. Its sign-off run had not ended when the run was stopped,
+  so it has no verdict at four entries.
+- Own checks of A0: scan shift through all 35 chains, the layout targets
+  (utilization 52.5%, channels 9.97 to 10.04 um, spares 3.38% and 3.34%
+  within 22.9 um), four-state reset and the four- and two-entry workloads
+  (946 and 926 releases per 1,000 cycles) pass. Flat timing fails: setup
+  +11.6 ps and insertion 539.3 ps at SS pass, but the skew over every sink
+  is 90.4 ps at SS against 85 ps (slice pins 48.3 ps, slice trees 39.7 ps),
+  and hold is -7.0 ps at SS and -21.7 ps at FF, from the top's input ports
+  to band registers. `u_slice4`'s clock pin lies 36.7 ps after
+  `u_slice3`'s at SS. Both misses stand in `signoff/pending` and in review
+  row X5; their causes have not been traced.
+- Attempt 2 of r26 found that the slice's leaf balancing skipped a clock
+  gate alone on its leaf, which left 16 mask-store registers 150 ps early
+  (flat skew 219.2 ps). The balancing now delays such a leaf too (review
+  row X4).
+- The slice outline is 163.242 by 123.660 um (20,187 um2) and the die
+  167.562 by 1,077.030 um (180,469 um2), inside the goals of 20,600 and
+  184,500 um2.
+- SRAM timing rests on typical-only views with a 10% derate, so figures
+  through the SRAMs are estimates.
 
-Revision A2 (r25):
-
-- `bluegill_rob_a2`: SIGNOFF PASS with `--release` (31 checks, the
-  release bars and `record` 16 of 16 among them), from the project's
-  checkout at commit `954f24a`. A `--record` run beside it (SIGNOFF PASS,
-  30 checks, `record` not applicable) wrote A2's row of `runs/signoff.csv`
-  again. Among the checks: `electrical` (13 of 13), equivalence to the
-  A2-patched RTL (6 of 6), frozen (13 of 13), goals (no cell added,
-  removed, moved or resized; 267 nets routed again within the cap of 267),
-  routing (6 of 6), the deck (on the 368 of the die's 1,836 windows that
-  the command drew), LVS, IR drop, bench, coverage and mutants. Setup
-  +9.3 ps at SS, hold +5.6 ps at FF, 335.76 mW. In r24, A2 had failed
-  `electrical` and `record`.
-- The bit crosses the band from its flop in the register cluster
-  (`spare_band3_26`) through a spare BUFx2 of the band cluster a third of
-  the way along (`spare_band2_48`, 44.7 um from the flop) to the four gates
-  at the pick cluster. The worst slew on the nets that the first stage
-  builds or routes again is 217.4 ps (r24: 591.7 ps), and the final stage
-  finds no pin over its slew, capacitance or fanout limit.
-- A2 stages: 16 spares, next-state logic proved against the patched RTL
-  over every input value, identifier 0xA2, 267 nets routed again (A1: 476)
-  and no clock net among them; A1's stall path keeps 498.1 ps and the new
-  path 708.4 ps of setup slack at SS. The first stage took 1,439 s (29.6 GB
-  at most) and the repair stage 720 s.
-- Masks: A2 differs from A1 only from V1 to M4. The XOR of A1 and A2 finds
-  the base layers and every layer from V4 up identical (32 layers), the
-  frozen check passes M1 and V4 to M7 against A1 with the 31 nets of new
-  or removed V1 vias named, and the XOR against A0 finds the base layers
-  identical (20 layers, M1 included).
-- Own checks of A2 (r25): scan shift through all 35 chains with the bit's
-  flop in chain 32, four-state reset of the A2 RTL and flat timing pass.
-  Flat timing: setup +22.6 ps, hold +9.6 ps at SS and +3.9 ps at FF,
-  insertion 565.7, 449.9 and 386.9 ps and skew 78.8, 70.8 and 66.3 ps at
-  SS, TT and FF.
-- The hand-off views of A2 (`make handoff-a2` after r25's sign-off)
-  time within 1 ps of sign-off or as explained in 24 port checks (output
-  hold at FF +4.8 ps against +26.6 ps signed off), with each corner's mean
-  clock arrival equal to sign-off's. The band pictures
-  `runs/pictures/a2_band_before.png` and `a2_band_after.png` draw the 267
-  nets that A2's stages routed, in A1 and in A2 (r25).
-- A2 bench (`make a2-bench`, commit `9bdc827`): 12 runs pass in 25 s. The
-  sign-off command's bench, coverage (527 of 527 lines, 162 of 162
-  branches) and mutants pass on the A2 RTL.
-- A2 model (`make model`): the two-entry stall runs at thresholds 1 and 2
-  find no error (1,439,000 and 1,348,568 states, 41 s each).
-
-What was not run: no `make signoff` from an empty build has run at the
-release's commit. r24 ran every A0 and A1 script that the release holds;
-A2's first and repair stages changed after it, and r25 ran them by their
-make targets on r24's build, with A2's own checks by `make own-checks-a2`.
-
-Figures of A0 and A1 below are r22's; r24 gave the same.
-
-- `rob_slice` (r22): SIGNOFF PASS, 29 checks. Setup +38.6 ps at SS, hold
-  +6.4 ps at FF, 53.6% utilization, 40.73 mW, IR drop 0.89%.
-- `bluegill_rob` (r22): SIGNOFF PASS, 30 checks. Setup +12.7 ps at SS,
-  hold +5.5 ps at FF, routing clean, DRC and LVS clean, IR drop 0.42%,
-  335.8 mW for the block.
-- `bluegill_rob_a1` (r22): SIGNOFF PASS, 31 checks, among them equivalence to the patched RTL (6 of 6), routing and the deck clean, frozen with its 66 named V1 vias, `nets_rerouted` within 476, bench, LVS and IR drop. Setup +9.2 ps at SS, hold +5.8 ps at FF.
-- Own checks of A0 (r22): scan shift through all 35 chains, layout
-  targets, four-state reset, the four- and two-entry workloads (946 and
-  926 releases per 1,000 cycles) and flat timing pass. Flat timing: setup
-  +26.7 ps, hold +8.0 ps at SS and +3.6 ps at FF, insertion 566.0, 450.1
-  and 387.1 ps and skew 78.5, 70.5 and 66.1 ps at SS, TT and FF. The slice
-  pins spread 38.6 ps and the slice trees 40.2 ps at SS, which add up to the
-  skew and share its 85 ps.
-- Own checks of A1 (r22): scan shift through all 35 chains (the four spare flops of change 1 included), four-state reset of the patched RTL, the base-layer XOR (0 of 852,285 placements and no base-layer shape differ, M1 included) and flat timing pass. Flat timing: setup +22.4 ps, hold +8.9 ps at SS and +3.9 ps at FF, insertion 565.6 ps and skew 78.8 ps at SS (pins 39.0 ps, trees 40.2 ps).
-
-The slice outline is 164.92 by 123.66 um (20,394 um2) and the die 169.236
-by 1,077.030 um (182,271 um2), inside the goals of 20,600 and 184,500 um2.
-SRAM timing rests on typical-only views with a 10% derate, so figures
-through the SRAMs are estimates.
+What was not run at four entries: A1's and A2's stages, their sign-off runs
+and own checks, `make handoff`, and `signoff run --release` on any
+configuration. A1's and A2's `[frozen]` except lists and `nets_rerouted`
+caps in `signoff/` are still those of release 1.2's six-entry layouts
+(review row X1), so their sign-off would fail `frozen` until the lists are
+written again from the new layouts.
 
 Open work and known weaknesses:
 
-- No `make signoff` from an empty build has run at release 1.2's commit
-  (see State): A2's stages of the release ran by their make targets on
-  r24's build.
+- A0's flat skew and hold at four entries (above), then the top's sign-off.
+- A1 and A2 at four entries: their stages on the new A0 database, the
+  except lists and caps from their DEFs (`scripts/frozen_vias.py`), their
+  sign-off and own checks, and then one `make signoff` from an empty build
+  that signs off `rob_slice`, `bluegill_rob`, `bluegill_rob_a1` and
+  `bluegill_rob_a2`, and release 1.3 with its hand-off.
+- The slice keeps the 35 ps input hold budget, which derives to about
+  42 ps; flat hold over both levels is the check that covers it (review
+  row X3).
 - The A2 first stage takes the BUFx2 nearest a third of the way along the
-  crossing from the spares whose tie nets draw nothing above M4 within
-  15 um of the nearest; none was free there, so it took one whose tie net
-  A1 drew partly on M5 and M6, and the repair stage gives that tie net A1's
-  shapes back less its branch to the buffer. The rule of the third comes
-  from the kit's slew tables, not from a search over the spares.
+  band crossing, from the spares whose tie nets draw nothing above M4
+  within 15 um of the nearest. The rule of the third comes from the kit's
+  slew tables, not from a search over the spares. At six entries the buffer
+  found sat on a tie net that A1 drew partly on M5 and M6.
 - The A2 bench fixes the register clock at nine `clk` periods in its own
   run to know the exact write edge, so it exercises one clock phase there.
   Its clear case catches a count left uncleared only for one occupancy
@@ -137,13 +93,10 @@ Open work and known weaknesses:
 - `eco/lib.tcl` calls `setDesignRuleWidth` on a held blockage wider than
   its layer's width, which this OpenROAD names `setEffectiveWidth`. No A1
   or A2 run reached that line; A2's own code uses the working name.
-
-- The router still counts violations at the end of each change stage and
-  the trial: 1 to 4 in A1's, each against a blockage that stands in for a
-  held shape, and 5 after A2's first stage (r25), of which A2's repair
-  stage routes again the two against VSS, leaving 1 against a blockage.
-  The routing check and the deck, which judge the merged shapes, find
-  none.
+- At six entries the router still counted violations at the end of each A1
+  and A2 change stage (1 to 4 in A1's, each against a blockage that stands
+  in for a held shape, and 1 after A2's repair), which the routing check
+  and the deck, judging the merged shapes, did not find.
 - One mutant of the slice's draw survives (bank 3's 64x21 macro writing on
   every enabled edge, reads included). The row that it changes is always
   written again before it is read, which a monitor on a hand-mutated copy
@@ -152,13 +105,22 @@ Open work and known weaknesses:
   ring, so a planted `ret_ready` fault shows there only as missed covers;
   the one-entry model fails on it (model/README.rst). The bench cannot see
   a shift of the error-injection arm by one edge at the ports.
-- The hand-off SDC gives port slacks that differ from sign-off's by 2.7 to
-  34.3 ps (output hold at FF on the top +4.6 ps against +26.6 ps), all
-  explained by the reference register's early and late arrival
-  (doc/integration.rst). In `shift`, plain OpenSTA leaves 3,974 slice
-  registers behind clock gates unclocked with the kit's gate views.
+- At six entries the hand-off SDC gave port slacks that differ from
+  sign-off's by 2.7 to 34.3 ps, all explained by the reference register's
+  early and late arrival (doc/integration.rst). In `shift`, plain OpenSTA
+  leaves the slice registers behind clock gates unclocked with the kit's
+  gate views. The hand-off has not been built at four entries.
 
 ## Release 1.2
+
+Release 1.2 was built with six conflict-buffer entries a slice. Its
+figures (r22 for A0 and A1, r25 for A2): `rob_slice` SIGNOFF PASS, setup
++38.6 ps, hold +6.4 ps, 53.6%; `bluegill_rob` SIGNOFF PASS, setup +12.7 ps,
+hold +5.5 ps, 335.8 mW; `bluegill_rob_a1` SIGNOFF PASS, setup +9.2 ps,
+hold +5.8 ps, 476 nets routed again; `bluegill_rob_a2` SIGNOFF PASS with
+`--release`, setup +9.3 ps, hold +5.6 ps, 267 nets routed again, A1's
+masks from V4 up; flat timing of A0 setup +26.7 ps, hold +3.6 ps at FF,
+insertion 566.0 ps, skew 78.5 ps. The run records hold the rest.
 
 Release 1.2 is commit `954f24a`, the commit at which r25's A2 sign-off ran, declared by
 the commit that adds this section, which changes only documents and A2's
@@ -242,43 +204,35 @@ Changes since release 1.0 (commit `1dbe53c`):
 
 ## Targets
 
+Figures of revision A0 at four entries are r26's (attempt 3). A1 and A2
+have not been made at four entries; their targets were met in release 1.2
+at six entries (above).
+
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Main clock 850 MHz at SS with OCV, setup | slice +38.6 ps; top +12.7 ps; flat +26.7 ps; A1 flat +22.4 ps, sign-off +9.2 ps | r22 (sign-off and flat timing) | met |
-| Hold at FF | slice +6.4 ps; top +5.5 ps; flat +3.6 ps (+8.0 ps at SS); A1 flat +3.9 ps (+8.9 ps at SS), sign-off +5.8 ps | r22 (sign-off and flat timing) | met |
-| Release pick meets the clock (R7, revised) | +114.5 ps from the arrival bits (the drained-slot bypass is gone) | r19b (flow's extraction; r20's flow figures are the same) | met |
-| A1 stall path keeps 50 ps at SS (R7, revised) | 506.1 ps by a trial connection on the A0 database; 499.4 ps after change 1 | r22, `eco/a1_trial.tcl`, `eco/a1_stall.tcl` | met |
-| Insertion delay at most 595 ps (target 580) | 566.0 ps (SS), 450.1 ps (TT), 387.1 ps (FF); A1 565.6 ps (SS) | r22 (flat) | met |
-| Skew over every sink at most 100 ps (target 85) | 78.5, 70.5 and 66.1 ps at SS, TT and FF; A1 78.8 ps (SS), 66.4 ps (FF) | r22 (flat) | met |
-| Slice pin spread and slice tree spread, one budget inside the skew (reported) | pins 38.6 ps, trees 40.2 ps at SS; pins 34.6 ps, trees 31.8 ps at FF | r22 (flat) | reported |
-| SLVT at most 32% of cells | slice 0.31%, top 7.85%, block 1.03% | r22 | met |
-| Slew, capacitance and fanout | slice worst slew 303.0 ps, top 305.8 ps, against 320 ps | r20 (r22's sign-off passes electrical at both levels) | met |
-| Partition utilization 53%, channels at most 12 um | 53.6% routed; channels 9.97 to 10.04 um | r22 | met |
-| Spares at least 3% of cell area, within 30 um | slice 3.64%, 23.2 um; top 3.57%, 22.7 um | r22 | met |
-| Static IR drop 3% (1.5% a level) | slice 0.89% at 40.73 mW; top 0.42% | r22 | met |
-| Scan shift through every chain | 35 chains pass on the final netlists of A0 and of A1 | r22 | met |
-| A1 gates per change, at most 30 | change 1: 19 spares; change 2: 5 spares | r22 | met |
-| A1 base layers identical to A0 | 0 of 852,285 placements and 0 base-layer shapes differ (20 layers, M1 included) | r22, `make a1-xor` | met |
-| A1 equivalent to the patched RTL | 6 of 6 items of the command's equivalence check pass against the patched RTL's synthesis | r22 (sign-off, A1) | met |
-| A1 routing and deck clean, no clock net routed again | routing check and deck pass; 476 nets routed again (cap 476), no clock net among them; the 66 nets with new or removed V1 vias named in the frozen table | r22 (sign-off, A1) | met |
-| A2 gates, at most 30 | 16 spares, the band buffer included | r25, `eco/a2_disable.tcl` | met |
-| A2 base layers identical to A0 | 0 of 852,285 placements and no base-layer shape differ | r25, XOR | met |
-| A2 routing clean, no clock net routed again | routing check (6 of 6 items) and deck pass; 267 nets routed again (cap 267), no clock net | r25 (sign-off) | met |
-| A1's stall path and A2's new path keep 50 ps at SS | 498.1 ps and 708.4 ps (stage timing) | r25, `eco/a2_repair.tcl` | met |
-| A2 reuses A1's masks from V4 up | every layer from V4 up identical to A1's (32 layers; r23: 6 nets differed); A2 changes V1, M2, V2, M3, V3 and M4 | r25 (XOR, and the frozen check's layers V4 to M7) | met |
-| A2 own checks: scan shift, four-state, flat timing | 35 chains with the new flop; 0 unknown control outputs; setup +22.6 ps, hold +3.9 ps at FF, insertion 565.7 ps, skew 78.8 ps | r25 | met |
-| A2 slew on the band crossing | worst 217.4 ps on the first stage's nets (r24: 0.60 ns at SS on 8 pins, against 0.32 ns) | r25, `eco/a2_disable.tcl`; `electrical` 13 of 13 in sign-off | met |
-| A2 signed off | SIGNOFF PASS, 31 checks with `--release` (`record` 16 of 16); setup +9.3 ps, hold +5.6 ps | r25 | met |
-| Sustained release rate, four entries | 946 per 1000 cycles (at least 850) | r22 (`scripts/entries.sh 4 850`) | met |
-| Sustained release rate, two entries | 926 per 1000 cycles (at least 800) | r22 (`scripts/entries.sh 2 800`) | met |
-| Sustained release rate, six entries (sign-off bench) | 943 per 1000 cycles | r22 | met |
-| Every size from 2 to 6 builds and passes | every bench test at each size | `make entries`, commit `2068ad3` | met |
-| Uncontended return to release | 8 cycles (at most 9) | `latency` run, commit `2068ad3` | met |
-| Satisfied wait to wake | one edge after the release or completion (at most 4 cycles), checked at every edge against the bench's reference | `wait` run, commit `2068ad3` | met |
-| Coverage of lines and branches | 100% and 100% (516 lines, 158 branches), in continuous integration | bench at six entries, commit `2068ad3` | met |
-| Slice area goal 20,600 um2, die 184,500 um2 | 20,394 and 182,271 um2 | r22 | met |
-| Cells per slice, planned about 18,000 with six entries | 18,459 at synthesis (the flow's count; 18,451 in sign-off's) | r20 | |
-| Cells at the top, planned about 16,500 with six entries | 16,313 at synthesis | r20 | |
+| Main clock 850 MHz at SS with OCV, setup | slice +11.6 ps (sign-off); flat +11.6 ps; top not signed off | r26 | slice and flat met; top open |
+| Hold at FF | slice +5.7 ps (sign-off); flat -21.7 ps at FF and -7.0 ps at SS, top input ports to band registers | r26 | missed (flat) |
+| Insertion delay at most 595 ps (target 580) | 539.3 ps (SS), 421.1 ps (TT), 358.0 ps (FF) | r26 (flat) | met |
+| Skew over every sink at most 100 ps (target 85) | 90.4, 75.8 and 68.6 ps at SS, TT and FF | r26 (flat) | missed at SS against 85 ps |
+| Slice pin spread and slice tree spread, one budget inside the skew (reported) | pins 48.3 ps, trees 39.7 ps at SS; pins 39.0 ps, trees 29.3 ps at FF | r26 (flat) | reported |
+| SLVT at most 32% of cells | slice 0.37%, top 8.09%, block 1.14% | r26 | met |
+| Slew, capacitance and fanout | slice: `electrical` passes in sign-off; top not signed off | r26 | slice met; top open |
+| Partition utilization 53%, channels at most 12 um | 52.5% routed; channels 9.97 to 10.04 um | r26 | met |
+| Spares at least 3% of cell area, within 30 um | slice 3.38%, 22.9 um; top 3.34%, 22.6 um | r26 | met |
+| Static IR drop 3% (1.5% a level) | slice 1.16% at 40.43 mW; top not signed off | r26 | slice met; top open |
+| Scan shift through every chain | 35 chains pass on A0's final netlists | r26 | met |
+| Sustained release rate, four entries | 946 per 1000 cycles (at least 850); 943 in the slice's sign-off bench | r26 (`scripts/entries.sh 4 850`, sign-off) | met |
+| Sustained release rate, two entries | 926 per 1000 cycles (at least 800) | r26 (`scripts/entries.sh 2 800`) | met |
+| Every size from 2 to 6 builds and passes | every bench test at each size (948, 945 and 946 per 1000 cycles at 3, 5 and 6) | `make entries`, commit `f4d302d` | met |
+| Delivered build's identifier and size | the `regs` run reads 0xB10B04A0 and the `workload` run has four entries | bench, commit `f4d302d` | met |
+| Uncontended return to release | 8 cycles (at most 9) | `latency` run, commit `f4d302d` | met |
+| Satisfied wait to wake | one edge after the release or completion (at most 4 cycles), checked at every edge against the bench's reference | `wait` run, commit `f4d302d` | met |
+| Coverage of lines and branches | 100% and 100% (516 lines, 158 branches), in continuous integration | bench at four entries, commit `f4d302d` | met |
+| Slice area goal 20,600 um2, die 184,500 um2 | 20,187 and 180,469 um2 | r26 | met |
+| Cells per slice, estimate 20,000 | 17,569 at synthesis (the flow's count; 17,561 in sign-off's) | r26 | |
+| Cells at the top, estimate 12,000 | 16,134 at synthesis | r26 | |
+| A1: gates, base layers, equivalence, routing, stall path, flat timing, sign-off | met at six entries | release 1.2 (r22) | open at four entries |
+| A2: gates, masks, routing, slew, flat timing, sign-off | met at six entries | release 1.2 (r25) | open at four entries |
 
 ## Own checks
 
@@ -310,7 +264,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Rumur
 | `make check` | The test command: lock, design, bench, coverage and mutants on the RTL; the slice through global placement with its constraint, macro and supply checks and the floorplan check; `signoff --early` on both levels |
 | `make slice-gds`, `make top-route` | Build a level through its stages (synthesis, floorplan, grid, placement, clock tree, routing, final views, stream), a saved database after each |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and an SDC for each mode and corner of both levels of revision A0 in `build/handoff`, and of the top of revisions A1 and A2 in `build/handoff/a1` and `build/handoff/a2`, with the spare-cell maps; it times the SDCs in plain OpenSTA and compares the port slacks with the sign-off run's (run it after `make signoff`) |
-| `make signoff` | Every level of the three revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2`, and the project's own checks on A0, A1 and A2; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default). A1's change stages run after A0's runs, then A2's stage beside A1's own checks, then the sign-off of A1 and A2 with A2's own checks, for memory. The time varies from run to run: A0, A1 and A2 took 4 h 37 min in r24 (a fresh clone, 15 cores); A0 and A1 alone took 3 h 59 min in r22 and 4 h 57 min in a clean-checkout run of release 1.1. A2's two stages took 1,737 s and 852 s in r24, and 1,439 s and 720 s in r25 with the band buffer |
+| `make signoff` | Every level of the three revisions built from the RTL, the sign-off command on `rob_slice`, `bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2`, and the project's own checks on A0, A1 and A2; a level's runs start once its layout is built (`SIGNOFF_JOBS`, 4 by default). A1's change stages run after A0's runs, then A2's stage beside A1's own checks, then the sign-off of A1 and A2 with A2's own checks, for memory. The time varies from run to run: A0, A1 and A2 took 4 h 37 min in r24 (a fresh clone, 15 cores); A0 and A1 alone took 3 h 59 min in r22 and 4 h 57 min in a clean-checkout run of release 1.1. A2's two stages took 1,737 s and 852 s in r24, and 1,439 s and 720 s in r25 with the band buffer. At four entries both A0 layouts took 1 h 51 min (r26), the top's detailed routing 74 min of it. With `RECORD=1` every sign-off run writes its figures to `runs/signoff.csv` in place of comparing them, for a change that moves them; commit the file after the run |
 | `make own-checks` | The project's own checks of revision A0 alone, on the final databases |
 | `make entries4`, `make entries2`, `make entries` | Every bench test and the workload on copies built with four entries (at least 850), two (at least 800), and each size from 2 to 6 |
 | `make a1-bench` | Revision A1's patches applied to a copy of the RTL and bench in `build/a1`, and every bench test with A1's own run |
