@@ -116,7 +116,13 @@ slices nearest the band were within a few ps at six entries, so the pin
 spread grows from 38.6 to 48.3 ps. And the 121 hold misses at FF run from
 the top's input ports (``ret_valid``, ``ret_slot``, ``seq_wait_*``,
 ``seq_issue_kind``) to band registers, worst -21.7 ps from ``ret_valid`` to
-``beat_valid``. Neither cause has been traced yet. Both are listed in
+``beat_valid``. Neither cause has been traced yet. The top's clock stage
+gave each leg 269.5 um, with a 69.1 um run out and back on the legs of
+``u_slice3`` and ``u_slice4``, and put the slice pins within 8.1 ps at SS
+on estimated wires, so the two legs part after routing. The same stage
+put the band registers' mean at 523.5 ps at SS against 513.1 ps at the
+slices' registers, 10.4 ps late, which takes hold margin from the ports
+into the band. Both are listed in
 ``signoff/pending`` under ``flat_timing`` and in review row X5.
 
 The top's sign-off run, started at 08:33 beside the own checks, had not
