@@ -371,12 +371,12 @@ estimate.
      - A2: SIGNOFF PASS with ``--release`` (31 checks, ``record`` 16 of 16) and with ``--record`` (30 checks); worst slew on the first stage's nets 217.4 ps (r24: 591.7 ps); 16 spares, 267 nets routed again; layers from V4 up identical to A1's (32 layers)
    * - r26
      - rob_slice, bluegill_rob
-     - A0 at four entries: ``make signoff RECORD=1`` from an empty build, three attempts (attempt 2 found the slice's single-gate leaves unbalanced), stopped during the top's sign-off run
+     - A0 at four entries: ``make signoff RECORD=1`` from an empty build, three attempts (attempt 2 found the slice's single-gate leaves unbalanced), ended at A1's trial stage
      - slice +11.6 (sign-off); flat +11.6
      - 0
      - slice +5.7 ps (FF, sign-off); flat -21.7 ps (FF)
      - 0; 0 router violations at both levels
-     - slice 0 (sign-off deck); top not judged
+     - 0 (sign-off deck, both levels); top SIGNOFF PASS, setup +10.9 ps, hold +3.6 ps
      - slice 163.242 x 123.660 um, 52.5% routed; die 167.562 x 1,077.030 um; flat skew 90.4 ps at SS against 85 ps
 
 Records

@@ -125,9 +125,23 @@ slices' registers, 10.4 ps late, which takes hold margin from the ports
 into the band. Both are listed in
 ``signoff/pending`` under ``flat_timing`` and in review row X5.
 
-The top's sign-off run, started at 08:33 beside the own checks, had not
-ended when the work of this record was committed, so ``bluegill_rob`` has
-no verdict at four entries and its row of ``runs/signoff.csv`` is still
-release 1.2's. The slice's row is attempt 3's record. A1's and A2's stages
-did not run. The layout pictures of both levels in ``runs/pictures/`` are
+The top's sign-off run passed (setup +10.9 ps, hold +3.6 ps, 333.17 mW, IR
+drop 0.46%), so the sign-off's hold, which counts the ports from the mean
+clock, passes where flat hold does not. The rows of both levels in
+``runs/signoff.csv`` are attempt 3's record.
+
+.. code-block:: text
+
+   SIGNOFF PASS bluegill_rob: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The run then went on to A1, whose trial stage stopped on its own check:
+
+.. code-block:: text
+
+   Error: a1_trial.tcl, 37 eco: the A0 via of _23689_/A2 on _08047_, kept since its M1 enclosure leaves the pin, comes too near _08007_ at 41827 530190 41855 530208
+
+The run ended at 09:07 with make's status 2, and no A1 or A2 stage ran
+after the trial. The check guards the rule that a kept A0 pin via whose M1
+enclosure leaves its pin must not come near another net; the four-entry
+layout is the first to meet it, and the stage is yet to be mended. The layout pictures of both levels in ``runs/pictures/`` are
 attempt 3's.

@@ -22,26 +22,30 @@ notes and the design-review table. Run records are in `runs/`.
 
 The conflict buffer has the planned four entries a slice (`CB_ENTRIES` 4;
 release 1.2 had six). Revision A0 has been laid out again at that size
-its slice is signed off, but its flat timing misses the skew and hold targets and the top has no sign-off verdict yet (see below). Revisions A1 and A2 have not yet been made on the new A0
+both levels give SIGNOFF PASS, but its flat timing misses the skew and hold targets (see below). Revisions A1 and A2 have not yet been made on the new A0
 database, so release 1.2 (six entries, below) is still the last release
 signed off at every level, and no release at four entries is declared.
 
 The figures of A0 come from r26 (`runs/r26_four_entries.rst`), attempt 3:
 `make signoff RECORD=1` from an empty `build/` in a fresh clone with an
-empty home folder, at commit `ed38023`, started at 06:42. It was stopped during the top's sign-off run, after the slice's sign-off and A0's own checks had ended.
+empty home folder, at commit `ed38023`, started at 06:42. It ended at 09:07 with make's status 2: A0's sign-off runs passed, flat timing failed, and A1's first stage (the trial) stopped on one of its own checks, so no A1 or A2 stage ran further.
 The clone lies in a folder with no locked limits beside it, so `lock` is
 not applicable there, and with `RECORD=1` each sign-off run writes its
 figures to `runs/signoff.csv` in place of comparing them, so `record` is
-not applicable either. The row of `rob_slice` in `runs/signoff.csv` is r26's; those of
-`bluegill_rob`, `bluegill_rob_a1` and `bluegill_rob_a2` are still release
+not applicable either. The rows of `rob_slice` and `bluegill_rob` in `runs/signoff.csv` are
+r26's; those of `bluegill_rob_a1` and `bluegill_rob_a2` are still release
 1.2's.
 
 - `rob_slice`: SIGNOFF PASS, 27 checks. Setup +11.6 ps at SS, hold +5.7 ps
   at FF, 52.5% utilization, 40.43 mW, IR drop 1.16%, 17,561 cells at
   synthesis in sign-off's count.
-- `bluegill_rob`: routed with no router violation, 16,134 cells of its own
-  at synthesis. Its sign-off run had not ended when the run was stopped,
-  so it has no verdict at four entries.
+- `bluegill_rob`: SIGNOFF PASS, 28 checks. Setup +10.9 ps at SS, hold
+  +3.6 ps at FF, routing, DRC and LVS clean, IR drop 0.46%, 333.17 mW for
+  the block, 16,134 cells of its own at synthesis.
+- A1's trial stage stopped on its own check that an A0 pin via kept for the
+  trial connection, whose M1 enclosure leaves its pin, comes too near
+  another net (`_23689_/A2` on `_08047_` against `_08007_`). No A1 or A2
+  stage ran after it; this stands in `signoff/pending`.
 - Own checks of A0: scan shift through all 35 chains, the layout targets
   (utilization 52.5%, channels 9.97 to 10.04 um, spares 3.38% and 3.34%
   within 22.9 um), four-state reset and the four- and two-entry workloads
@@ -62,7 +66,7 @@ not applicable either. The row of `rob_slice` in `runs/signoff.csv` is r26's; th
 - SRAM timing rests on typical-only views with a 10% derate, so figures
   through the SRAMs are estimates.
 
-What was not run at four entries: A1's and A2's stages, their sign-off runs
+What was not run at four entries: A1's stages after its trial, A2's stages, their sign-off runs
 and own checks, `make handoff`, and `signoff run --release` on any
 configuration. A1's and A2's `[frozen]` except lists and `nets_rerouted`
 caps in `signoff/` are still those of release 1.2's six-entry layouts
@@ -71,7 +75,8 @@ written again from the new layouts.
 
 Open work and known weaknesses:
 
-- A0's flat skew and hold at four entries (above), then the top's sign-off.
+- A0's flat skew and hold at four entries (above).
+- A1's trial stage on the four-entry layout (above).
 - A1 and A2 at four entries: their stages on the new A0 database, the
   except lists and caps from their DEFs (`scripts/frozen_vias.py`), their
   sign-off and own checks, and then one `make signoff` from an empty build
@@ -210,16 +215,16 @@ at six entries (above).
 
 | Target (the specification's) | Measured | Run | State |
 | --- | --- | --- | --- |
-| Main clock 850 MHz at SS with OCV, setup | slice +11.6 ps (sign-off); flat +11.6 ps; top not signed off | r26 | slice and flat met; top open |
-| Hold at FF | slice +5.7 ps (sign-off); flat -21.7 ps at FF and -7.0 ps at SS, top input ports to band registers | r26 | missed (flat) |
+| Main clock 850 MHz at SS with OCV, setup | slice +11.6 ps; top +10.9 ps (sign-off); flat +11.6 ps | r26 | met |
+| Hold at FF | slice +5.7 ps; top +3.6 ps (sign-off); flat -21.7 ps at FF and -7.0 ps at SS, top input ports to band registers | r26 | missed (flat) |
 | Insertion delay at most 595 ps (target 580) | 539.3 ps (SS), 421.1 ps (TT), 358.0 ps (FF) | r26 (flat) | met |
 | Skew over every sink at most 100 ps (target 85) | 90.4, 75.8 and 68.6 ps at SS, TT and FF | r26 (flat) | missed at SS against 85 ps |
 | Slice pin spread and slice tree spread, one budget inside the skew (reported) | pins 48.3 ps, trees 39.7 ps at SS; pins 39.0 ps, trees 29.3 ps at FF | r26 (flat) | reported |
 | SLVT at most 32% of cells | slice 0.37%, top 8.09%, block 1.14% | r26 | met |
-| Slew, capacitance and fanout | slice: `electrical` passes in sign-off; top not signed off | r26 | slice met; top open |
+| Slew, capacitance and fanout | `electrical` 13 of 13 in both levels' sign-off | r26 | met |
 | Partition utilization 53%, channels at most 12 um | 52.5% routed; channels 9.97 to 10.04 um | r26 | met |
 | Spares at least 3% of cell area, within 30 um | slice 3.38%, 22.9 um; top 3.34%, 22.6 um | r26 | met |
-| Static IR drop 3% (1.5% a level) | slice 1.16% at 40.43 mW; top not signed off | r26 | slice met; top open |
+| Static IR drop 3% (1.5% a level) | slice 1.16% at 40.43 mW; top 0.46% | r26 | met |
 | Scan shift through every chain | 35 chains pass on A0's final netlists | r26 | met |
 | Sustained release rate, four entries | 946 per 1000 cycles (at least 850); 943 in the slice's sign-off bench | r26 (`scripts/entries.sh 4 850`, sign-off) | met |
 | Sustained release rate, two entries | 926 per 1000 cycles (at least 800) | r26 (`scripts/entries.sh 2 800`) | met |
