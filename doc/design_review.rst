@@ -579,6 +579,12 @@ scripts.
        the top's input ports miss flat hold at FF by up to 21.7 ps into band
        registers (r26, attempt 3).
      - high
-     - Open. The top's clock legs and its port hold are to be traced and
-       mended, and A0 built again.
+     - The band's leg hung on the north channel buffer and was added after
+       the legs were matched, so its wire made the north pins late. Routing
+       also moved the band 33.7 ps later against the slices at SS than the
+       clock stage estimated, which took the hold of the ports into band
+       registers (r27 record). The band's leg now has its own channel
+       buffer, the legs are matched with it in place, and the band is aimed
+       30 ps early at the clock stage. Open until A0 is routed and timed
+       flat with the change.
      - Flat timing of A0 (``signoff/pending``, ``flat_timing``)

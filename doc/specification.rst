@@ -453,15 +453,21 @@ not grow. In the four-entry slice the registers then lie from 305.2 ps to
 336.0 ps at SS at placement (r26).
 
 The band's registers hang on a tree of their own below a band root buffer.
-A ninth leg, with the same buffers and length of wire as the slice legs,
-feeds the band root from the north channel buffer, so that the band's
-registers follow the slices' across the corners. Pad stages between the leg
-and the band root are added until the mean latency of the band's registers
-meets the mean slice pin arrival plus the slice's own mean register latency.
-The slice's timing view of each corner records that latency, measured with
-the 15 ps (SS), 12 ps (TT) and 10 ps (FF) edge that a tap gives at the slice
-pin and with the 5% derates that the top times its tree with. The top is
-built with the views of the routed slice from its floorplan on.
+A ninth leg, with the same buffers as the slice legs, feeds the band root
+from a third channel buffer beside the root, so that the band's registers
+follow the slices' across the corners and the band's wire loads neither
+half. The root's whole load is in place before the legs are matched. SLVT
+pad stages between the leg and the band root are added until the mean
+latency of the band's registers comes 30 ps before the mean slice pin
+arrival plus the slice's own mean register latency at SS. The last pad
+takes the size and threshold that bring it nearest. The 30 ps is the shift
+that routing gave the band against the slices in r26, where the extracted
+legs came about 25 ps earlier than their M7 estimate and the band's tree,
+routed on M2 to M5, 9 ps later. The slice's timing view of each corner
+records the slice's latency, measured with the 15 ps (SS), 12 ps (TT) and
+10 ps (FF) edge that a tap gives at the slice pin and with the 5% derates
+that the top times its tree with. The top is built with the views of the
+routed slice from its floorplan on.
 ``clk_cfg`` gets a tree of its own in the band.
 
 No threshold swap or pad is added to the tree after routing, because each

@@ -378,6 +378,15 @@ estimate.
      - 0; 0 router violations at both levels
      - 0 (sign-off deck, both levels); top SIGNOFF PASS, setup +10.9 ps, hold +3.6 ps
      - slice 163.242 x 123.660 um, 52.5% routed; die 167.562 x 1,077.030 um; flat skew 90.4 ps at SS against 85 ps
+   * - r27
+     - bluegill_rob
+     - A0's top again from the clock stage on r26's placed top and routed slice, with the band's leg on a channel buffer of its own and the band aimed 30 ps early; A1's trial on r26's A0 with the kept-via check changed
+     - +8.1 (clock stage)
+     - 0
+     - repaired at the clock stage
+     - see record
+     - see record
+     - slice pins 8.1 ps apart at SS at the clock stage; band 12.8 ps before the slices at SS
 
 Records
 -------
@@ -408,3 +417,4 @@ Records
    r24_signoff_run
    r25_a2_buffer
    r26_four_entries
+   r27_top_clock

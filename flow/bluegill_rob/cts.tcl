@@ -129,6 +129,11 @@ foreach half {north south} {
   }
 }
 
+# The band's leg has a channel buffer of its own beside the root. On the
+# north one, which also drove the four north legs, its wire loaded the
+# north legs after they were matched and left u_slice4's pin 36.7 ps after
+# u_slice3's once routed (r26).
+set band_head [add_clock_buffer clk_leg_band $trunk_master [list $east_x $band_middle] $root]
 estimate_parasitics -placement
 
 # Lengthen the run out and back of every early leg, 4 um of wire each way
@@ -162,11 +167,11 @@ foreach corner $corners {
 }
 
 # The band's registers hang on a tree of their own below a band root,
-# which a ninth leg of the same wire and buffers feeds from the north
-# channel buffer, so that the band follows the slices at every corner
+# which a ninth leg of the same buffers feeds, so that the band follows the
+# slices at every corner
 lassign [dict get $heads north] head first_channel length
 set band_offset [expr {($length - abs($first_channel - $band_middle)) / 2}]
-set band_leg [add_clock_buffer clk_leg_band_1 $leg_master [list [expr {$centre_x - $band_offset}] $band_middle] $head]
+set band_leg [add_clock_buffer clk_leg_band_1 $leg_master [list [expr {$centre_x - $band_offset}] $band_middle] $band_head]
 set band_root [add_clock_buffer clk_band_root $trunk_master [list $centre_x $band_middle] $band_leg]
 foreach iterm $band_pins {
   $iterm connect $band_root
@@ -177,9 +182,15 @@ clock_tree_synthesis -clk_nets [list [$band_root getName] clk_cfg] \
   -dont_use_dummy_load
 estimate_parasitics -placement
 
-# Delay the band's tree until its registers meet the slices' registers: the
-# mean slice pin arrival plus the routed slice's own mean latency, which its
-# final view of the corner records. Pad stages alternate across the band.
+# Delay the band's tree until its registers come a lead before the slices'
+# registers: the mean slice pin arrival plus the routed slice's own mean
+# latency, which its final view of the corner records. Pad stages alternate
+# across the band. The last one takes the size and threshold that bring the
+# band nearest, or is removed again. The lead is what routing moved the
+# band against the slices in r26 (33.7 ps at SS, 25.0 ps at FF), since the
+# extracted legs came 25 ps earlier than the M7 estimate and the band 9 ps
+# later.
+set band_lead 30
 proc slice_latency {corner} {
   set file [open $::slice_view_dir/${::slice_master_name}_$corner.latency]
   set value [string trim [read $file]]
@@ -190,16 +201,52 @@ proc band_target {corner} {
   set arrivals [lmap slice_name [dict keys $::slice_pins] {pin_arrival $slice_name/clk $corner}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [slice_latency $corner]}]
 }
+proc band_short {} {
+  return [expr {[band_target $::slow_corner] - $::band_lead - [mean_clock_arrival clk $::slow_corner]}]
+}
 set ::clock_tree_built 1
 set band_input [[$block findInst clk_band_root] findITerm A]
-for {set stage 0} {$stage < 24} {incr stage} {
-  set short [expr {[band_target $slow_corner] - [mean_clock_arrival clk $slow_corner]}]
-  if {$short < 12} break
+set pad_choices {}
+foreach size {2 3 4 4f 5} {
+  foreach tag {SL L R} {
+    lappend pad_choices BUFx${size}_ASAP7_75t_$tag
+  }
+}
+set short [band_short]
+for {set stage 0} {$stage < 24 && $short > 0} {incr stage} {
   set feed [$band_input getNet]
   $band_input disconnect
   set x [expr {$stage % 2 ? $west_x : $east_x}]
-  $band_input connect [add_clock_buffer clk_pad_band_$stage $pad_master [list $x $band_middle] $feed]
+  set pad_net [add_clock_buffer clk_pad_band_$stage $pad_master [list $x $band_middle] $feed]
+  $band_input connect $pad_net
   estimate_parasitics -placement
+  set after [band_short]
+  if {$after > 0} {
+    set short $after
+    continue
+  }
+  set pad [$block findInst clk_pad_band_$stage]
+  set best [list [expr {abs($short)}] ""]
+  foreach choice $pad_choices {
+    $pad swapMaster [[ord::get_db] findMaster $choice]
+    set gap [expr {abs([band_short])}]
+    if {$gap < [lindex $best 0]} {
+      set best [list $gap $choice]
+    }
+  }
+  set choice [lindex $best 1]
+  if {$choice eq ""} {
+    $band_input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $band_input connect $feed
+    puts "clock: the last band pad is removed again"
+  } else {
+    $pad swapMaster [[ord::get_db] findMaster $choice]
+    puts "clock: the last band pad is $choice"
+  }
+  estimate_parasitics -placement
+  break
 }
 foreach corner $corners {
   puts [format "clock: band registers at %s have a mean of %.1f ps against %.1f ps at the slices' registers" \

@@ -1,0 +1,106 @@
+r27: the top's clock legs and band at four entries
+==================================================
+
+r26 left A0's flat timing with 90.4 ps of skew at SS against 85 ps and
+flat hold at -21.7 ps at FF from the top's input ports to band registers.
+r27 traces both to the top's clock stage, changes it, and runs the top
+again from the clock stage on r26's placed top and routed slice.
+
+Causes
+------
+
+The script reads r26's top at the clock stage and after routing, and
+reports the clock arrival at each slice pin and the mean over the band's
+registers at SS. The clock stage estimates the legs' wires on M7. The
+routed values come from the extraction that the ECO stage reads.
+
+.. list-table:: r26 top, clock arrival at SS (ps)
+   :header-rows: 1
+
+   * - Wires
+     - u_slice0 to u_slice3
+     - u_slice4 to u_slice7
+     - Band registers, mean
+   * - Estimated on M5
+     - 306.0, 294.9, 305.1, 291.8
+     - 323.8, 311.0, 301.2, 311.9
+     - 597.5
+   * - Estimated on M6
+     - 262.8, 254.4, 262.1, 255.0
+     - 278.3, 268.8, 261.0, 269.5
+     - 553.3
+   * - Estimated on M7 (the clock stage's setting)
+     - 248.6, 241.2, 248.0, 240.5
+     - 261.3, 253.7, 247.2, 254.3
+     - 523.5
+   * - Extracted after routing
+     - 211.9, 205.4, 209.4, 216.3
+     - 253.0, 234.2, 230.1, 236.8
+     - 532.3
+
+The clock stage matched the eight legs to within 8.1 ps and only then
+hung the band's leg on the north channel buffer. The routed net of that
+buffer has about 140 um more wire than the south one, which loaded the
+north half after the match. The estimate already shows the north pins
+later, and the extraction puts each of them 25 to 37 ps after its mirror
+slice in the south half, ``u_slice4`` last. Routing also moved the band
+against the slices. The extracted legs came about 25 ps earlier than the
+M7 estimate, while the band, whose tree is routed on M2 to M5, came 9 ps
+later. The band's registers therefore ended 44.1 ps after the slices'
+registers at SS and 26.5 ps at FF (mean slice pin plus the slice view's
+latency), against 10.4 and 1.5 ps at the clock stage. The input ports'
+budgets count from a register nearest the mean of all sinks, which is a
+slice register, so the late band took the ports' hold.
+
+Changes
+-------
+
+- The band's leg has its own channel buffer (``clk_leg_band``) beside the
+  root, so the two halves have four legs each, and the legs are matched
+  with the root's whole load in place.
+- The band is aimed 30 ps before the slices' registers at SS, the shift
+  that routing gave in r26 (33.7 ps at SS, 25.0 ps at FF). The last pad
+  stage takes the size and threshold, among BUFx2 to BUFx5 in SLVT, LVT
+  and RVT, that bring the band nearest, or is removed again.
+- A1's kept pin vias no longer fail the pre-routing check against each
+  other where both stood at these places on different nets in A0, which
+  met the rules with both (below).
+
+Attempt 1 used LVT pads, so that the routed top could be matched by
+threshold swaps afterwards. At the clock stage the band then came 29.3 ps
+before the slices at SS but 45.9 ps at FF, a wider gap between the
+corners than with SLVT pads, and the specification keeps threshold swaps
+and pads off the routed tree. It was stopped at the clock stage's repair,
+and the pads stay SLVT.
+
+Attempt 2, clock stage:
+
+.. code-block:: text
+
+   clock: slice pins at SS from 243.4 to 251.5 ps, spread 8.1 ps
+   clock: slice pins at FF from 174.2 to 183.8 ps, spread 9.6 ps
+   clock: the last band pad is BUFx2_ASAP7_75t_SL
+   clock: band registers at SS have a mean of 498.2 ps against 511.0 ps at the slices' registers
+   clock: band registers at FF have a mean of 306.6 ps against 337.9 ps at the slices' registers
+
+The band lands 12.8 ps before the slices at SS, not 30 ps, since the
+smallest pad stage is about 35 ps. If routing shifts it as in r26, the
+band ends about 21 ps after the slices at SS and 6 ps before them at FF.
+
+A1's trial stage
+----------------
+
+In r26 the trial stopped before routing, because the kept A0 via of
+``_23689_/A2`` on ``_08047_`` came within the V1 spacing of the kept A0 via
+of ``_08007_``. Both vias stand at those places in r26's A0 DEF, on those
+nets, and A0 passed the sign-off deck. The check now passes over a pair of
+kept A0 vias whose A0 nets differ, and still checks a pair that shared a
+net in A0 and is split by the change. The trial was run again on r26's A0
+with the changed check.
+
+What was not run
+----------------
+
+The top's routing, ECO, final and sign-off stages of attempt 2 had not
+ended when this record was written, so neither the routed pin spread nor
+flat timing is known for the change.

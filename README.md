@@ -45,7 +45,9 @@ r26's; those of `bluegill_rob_a1` and `bluegill_rob_a2` are still release
 - A1's trial stage stopped on its own check that an A0 pin via kept for the
   trial connection, whose M1 enclosure leaves its pin, comes too near
   another net (`_23689_/A2` on `_08047_` against `_08007_`). No A1 or A2
-  stage ran after it; this stands in `signoff/pending`.
+  stage ran after it; this stands in `signoff/pending`. Both vias stand at
+  those places on those nets in A0, which passed the deck, so the check now
+  passes over kept A0 vias of different A0 nets (r27).
 - Own checks of A0: scan shift through all 35 chains, the layout targets
   (utilization 52.5%, channels 9.97 to 10.04 um, spares 3.38% and 3.34%
   within 22.9 um), four-state reset and the four- and two-entry workloads
@@ -55,7 +57,12 @@ r26's; those of `bluegill_rob_a1` and `bluegill_rob_a2` are still release
   and hold is -7.0 ps at SS and -21.7 ps at FF, from the top's input ports
   to band registers. `u_slice4`'s clock pin lies 36.7 ps after
   `u_slice3`'s at SS. Both misses stand in `signoff/pending` and in review
-  row X5; their causes have not been traced.
+  row X5. r27 (`runs/r27_top_clock.rst`) traces them to the top's clock
+  stage: the band's leg loaded the north channel buffer after the legs were
+  matched, and routing moved the band 33.7 ps later against the slices than
+  the clock stage estimated. The clock stage now gives the band's leg a
+  channel buffer of its own and aims the band 30 ps early. A0 has not yet
+  been routed and timed flat with that change.
 - Attempt 2 of r26 found that the slice's leaf balancing skipped a clock
   gate alone on its leaf, which left 16 mask-store registers 150 ps early
   (flat skew 219.2 ps). The balancing now delays such a leaf too (review
@@ -95,9 +102,6 @@ Open work and known weaknesses:
   Its clear case catches a count left uncleared only for one occupancy
   length, and a write at the first edge out of reset is checked by its
   outcome alone.
-- `eco/lib.tcl` calls `setDesignRuleWidth` on a held blockage wider than
-  its layer's width, which this OpenROAD names `setEffectiveWidth`. No A1
-  or A2 run reached that line; A2's own code uses the working name.
 - At six entries the router still counted violations at the end of each A1
   and A2 change stage (1 to 4 in A1's, each against a blockage that stands
   in for a held shape, and 1 after A2's repair), which the routing check
