@@ -73,7 +73,9 @@ corners than with SLVT pads, and the specification keeps threshold swaps
 and pads off the routed tree. It was stopped at the clock stage's repair,
 and the pads stay SLVT.
 
-Attempt 2, clock stage:
+Attempt 2 runs ``make top-final`` from the clock stage on a copy of r26's
+build, in a clone at commit ``16d58a9`` with the clock stage script of
+commit ``b8e9b7d`` in place. Its clock stage gave:
 
 .. code-block:: text
 
@@ -95,8 +97,25 @@ In r26 the trial stopped before routing, because the kept A0 via of
 of ``_08007_``. Both vias stand at those places in r26's A0 DEF, on those
 nets, and A0 passed the sign-off deck. The check now passes over a pair of
 kept A0 vias whose A0 nets differ, and still checks a pair that shared a
-net in A0 and is split by the change. The trial was run again on r26's A0
-with the changed check.
+net in A0 and is split by the change.
+
+The trial ran again on r26's A0 with the changed check (the copy of the
+ECO library had the check's change but not yet the blockage width call's).
+It passes, with 0 failed checks in 1,423 s:
+
+.. code-block:: text
+
+   eco: 1031 pin vias: 234 kept where their M1 enclosure leaves the pin, 28 moved within their pins
+   eco: 1 pin vias have no clear M2 past an adjacent line end: {_07508_ at (7.641, 533.673) near _06887_ at 7578 533700 7614 533718}
+   eco: the detailed router counted 18 violations on the 200 routed nets, judged against each other, the cells and the blockages of held shapes near their guides
+   eco:   Short srcs: net:_08029_ net:_13622_ bbox = (44.2440, 529.8790) - (44.2620, 529.9430) on Layer M3
+   eco: PASS stall path slack 492.4 ps, at least 50 ps
+
+The trial judges only the stall path's timing and that every touched net
+is routed. Its router ended with 18 violations, one of them an M3 short
+between ``_08029_`` and ``_13622_``, against 1 to 4 at six entries. A1's
+stall stage, which writes the database, checks its routing on the merged
+shapes; it has not run on the four-entry A0.
 
 What was not run
 ----------------

@@ -47,7 +47,10 @@ r26's; those of `bluegill_rob_a1` and `bluegill_rob_a2` are still release
   another net (`_23689_/A2` on `_08047_` against `_08007_`). No A1 or A2
   stage ran after it; this stands in `signoff/pending`. Both vias stand at
   those places on those nets in A0, which passed the deck, so the check now
-  passes over kept A0 vias of different A0 nets (r27).
+  passes over kept A0 vias of different A0 nets. With that change the trial
+  passes on r26's A0 (stall path slack 492.4 ps), but its router ended with
+  18 violations on the routed nets, one an M3 short, which the trial does
+  not judge and A1's stall stage would (r27).
 - Own checks of A0: scan shift through all 35 chains, the layout targets
   (utilization 52.5%, channels 9.97 to 10.04 um, spares 3.38% and 3.34%
   within 22.9 um), four-state reset and the four- and two-entry workloads
