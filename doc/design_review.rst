@@ -585,6 +585,8 @@ scripts.
        clock stage estimated, which took the hold of the ports into band
        registers (r27 record). The band's leg now has its own channel
        buffer, the legs are matched with it in place, and the band is aimed
-       30 ps early at the clock stage. Open until A0 is routed and timed
-       flat with the change.
+       30 ps early at the clock stage. Open: routed so in r27, the band
+       came 63.5 ps late instead, since its pad wires are estimated on M7
+       and routed lower, and flat skew and hold still fail. The band is to
+       be matched on routed wires.
      - Flat timing of A0 (``signoff/pending``, ``flat_timing``)

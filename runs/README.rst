@@ -380,13 +380,13 @@ estimate.
      - slice 163.242 x 123.660 um, 52.5% routed; die 167.562 x 1,077.030 um; flat skew 90.4 ps at SS against 85 ps
    * - r27
      - bluegill_rob
-     - A0's top again from the clock stage on r26's placed top and routed slice, with the band's leg on a channel buffer of its own and the band aimed 30 ps early; A1's trial on r26's A0 with the kept-via check changed
-     - +8.1 (clock stage)
+     - A0's top again from the clock stage to the final stage on r26's placed top and routed slice, with the band's leg on a channel buffer of its own and the band aimed 30 ps early; A1's trial on r26's A0 with the kept-via check changed
+     - +9.6 (final stage, slice views); flat +11.6
      - 0
-     - repaired at the clock stage
-     - see record
-     - see record
-     - slice pins 8.1 ps apart at SS at the clock stage; band 12.8 ps before the slices at SS
+     - +4.7 ps (final stage, slice views); flat -32.2 ps (SS), -12.0 ps (FF)
+     - 0 router violations (21 iterations)
+     - not run
+     - flat skew 91.4 ps at SS against 85 ps; slice pins 26.4 ps apart at SS; band 50.7 ps after the slices at SS
 
 Records
 -------

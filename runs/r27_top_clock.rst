@@ -117,9 +117,64 @@ between ``_08029_`` and ``_13622_``, against 1 to 4 at six entries. A1's
 stall stage, which writes the database, checks its routing on the merged
 shapes; it has not run on the four-entry A0.
 
+Attempt 2, routed
+-----------------
+
+The top routed with 0 violations after 21 iterations, and the final stage
+reads setup +9.6 ps and hold +4.7 ps with the slice views. The ECO stage's
+own closing report read a worst setup slack of -1572.7 ps that its path
+report does not show and that the final stage's fresh session does not
+see; it was not traced. Flat timing (``scripts/flat_timing.sh`` on the
+clone's build) still fails:
+
+.. code-block:: text
+
+   flat_timing: PASS SS setup_wns 11.6 ps
+   flat_timing: FAIL SS hold_wns -32.2 ps
+   flat_timing: FAIL SS hold_failing_endpoints 25
+   flat_timing: PASS SS insertion_max 542.8 ps (limit 580)
+   flat_timing: FAIL SS skew 91.4 ps (limit 85)
+   flat_timing: FAIL FF hold_wns -12.0 ps
+   flat_timing: FAIL FF hold_failing_endpoints 37
+   flat_timing: PASS FF skew 50.7 ps (limit 85)
+
+.. list-table:: Routed top, clock arrival (ps, extracted)
+   :header-rows: 1
+
+   * - Figure
+     - r26
+     - r27, attempt 2
+   * - Slice pins at SS, south (u_slice0 to 3)
+     - 211.9, 205.4, 209.4, 216.3
+     - 214.4, 207.8, 211.9, 220.2
+   * - Slice pins at SS, north (u_slice4 to 7)
+     - 253.0, 234.2, 230.1, 236.8
+     - 234.2, 229.1, 224.9, 231.7
+   * - Slice pin spread at SS
+     - 47.6
+     - 26.4
+   * - Band registers after slice registers, flat, SS
+     - 45.2
+     - 51.8
+   * - Band registers after slice registers, flat, FF
+     - 28.7
+     - 17.3
+
+The band's own channel buffer brought ``u_slice4`` back among the north
+pins, but the north half still arrives about 16 ps after the south half
+once routed, against 8.1 ps of spread at the clock stage. The lead did not
+hold: against the slice pins plus the view's latency, routing moved the
+band 63.5 ps at SS (from 12.8 ps early to 50.7 ps late), not 33.7 ps as
+in r26. The band now has four pad stages, and each pad's 60 um of wire
+across the band is estimated on M7 but routed on the lower layers, so the
+error grows with the pads. The worst hold paths run from the sequencer's
+input ports to band registers (``seq_vm_done_valid`` to
+``u_counters.vm_done_seen``), as in r26. A fixed lead is therefore no fix.
+The band has to be matched on wires that the router has chosen, at global
+routing at the latest, and the north and south legs need the same check.
+
 What was not run
 ----------------
 
-The top's routing, ECO, final and sign-off stages of attempt 2 had not
-ended when this record was written, so neither the routed pin spread nor
-flat timing is known for the change.
+The top's sign-off, A1 and A2 on this database, and the layout pictures
+of r27 were not made. The pictures under ``runs/pictures`` stay r26's.

@@ -64,8 +64,14 @@ r26's; those of `bluegill_rob_a1` and `bluegill_rob_a2` are still release
   stage: the band's leg loaded the north channel buffer after the legs were
   matched, and routing moved the band 33.7 ps later against the slices than
   the clock stage estimated. The clock stage now gives the band's leg a
-  channel buffer of its own and aims the band 30 ps early. A0 has not yet
-  been routed and timed flat with that change.
+  channel buffer of its own and aims the band 30 ps early. Routed with that
+  change (r27, attempt 2, from r26's placed top), the slice pins came 26.4 ps
+  apart at SS (r26: 47.6 ps), but routing moved the band 63.5 ps late
+  against the slices, not 33.7 ps, so flat timing still fails: skew
+  91.4 ps at SS, hold -32.2 ps at SS and -12.0 ps at FF from the sequencer's
+  input ports to band registers. The band is to be matched on routed wires
+  (at global routing at the latest) and the north legs checked there too;
+  r27's database is not used further.
 - Attempt 2 of r26 found that the slice's leaf balancing skipped a clock
   gate alone on its leaf, which left 16 mask-store registers 150 ps early
   (flat skew 219.2 ps). The balancing now delays such a leaf too (review
