@@ -1346,8 +1346,11 @@ to M4:
   one of its pins. The router routes a touched net whole, so the stage holds
   the kept shapes and kept pins on a net of their own while it routes. Each
   V4 via left with nothing below it stands in as a pin on its M4 landing,
-  and the router joins it to the net's new pins on M2 to M4. The kept shapes
-  then join the routed ones on the net again. In A2 this is count 0's next
+  and the router joins it to the net's new pins on M2 to M4. Where every V4
+  via of such a net leads to kept lower shapes, the lower group nearest the
+  new pins is routed again as well, a group without pins before one with
+  pins, so that its V4 vias become those pins. The kept shapes then join
+  the routed ones on the net again. In A2 this is count 0's next
   state, which A1 carries across the band on M5 to M7 and which now ends on
   the count clear's gate instead of the count flop. A net that only lost
   pins, such as the tie net of the buffer's spare, whose branch to the

@@ -590,56 +590,133 @@ proc keep_upper_wiring {net def} {
   }
 
   # Anchors: kept V4 vias with no kept item below them
-  set anchors {}
-  set kept {}
-  for {set i 0} {$i < $count} {incr i} {
-    if {[dict exists $removed $i]} continue
-    set item [lindex $items $i]
-    if {[lindex $item 0] eq "via" && [[[lindex $item 4] getBottomLayer] getName] eq "M4"} {
-      set below [lmap j $next($i) {expr {[dict exists $removed $j] || $upper($j) ? [continue] : $j}}]
-      if {![llength $below]} {
-        lappend anchors $i
-        continue
+  set freed 0
+  while {1} {
+    set anchors {}
+    set kept {}
+    for {set i 0} {$i < $count} {incr i} {
+      if {[dict exists $removed $i]} continue
+      set item [lindex $items $i]
+      if {[lindex $item 0] eq "via" && [[[lindex $item 4] getBottomLayer] getName] eq "M4"} {
+        set below [lmap j $next($i) {expr {[dict exists $removed $j] || $upper($j) ? [continue] : $j}}]
+        if {![llength $below]} {
+          lappend anchors $i
+          continue
+        }
+      }
+      lappend kept $i
+    }
+    if {[llength $anchors]} break
+
+    if {!$freed} {
+      # A net that only lost pins, such as the tie net of a spare whose input
+      # A2 takes, may need no routing: A1's shapes less the branches to the
+      # lost pins reach every pin in one piece. It takes those shapes and is
+      # not routed again.
+      set reached 0
+      foreach pin $pins {
+        foreach i $kept {
+          if {[boxes_touch [lindex $boxes $i] [lindex $pin 1]]} {
+            incr reached
+            break
+          }
+        }
+      }
+      set group [dict create [lindex $kept 0] 1]
+      set queue [lrange $kept 0 0]
+      while {[llength $queue]} {
+        set i [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach j $next($i) {
+          if {[dict exists $removed $j] || [dict exists $group $j]} continue
+          dict set group $j 1
+          lappend queue $j
+        }
+      }
+      if {[llength $kept] && $reached == [llength $pins] && [dict size $group] == [llength $kept]} {
+        if {[$net getWire] ne "NULL"} {
+          lappend ::eco_m1_before {*}[wire_m1_rects [$net getWire]]
+          odb::dbWire_destroy [$net getWire]
+        }
+        encode_items $net [lmap i $kept {lindex $items $i}]
+        lappend ::a2_m1_restored {*}[wire_m1_rects [$net getWire]]
+        puts "eco: $name needs no new route: [llength $kept] of its [llength $items] A1 shapes reach its [llength $pins] pins in one piece, and [expr {$count - [llength $kept]}] that led to the pins it lost are left out"
+        return [list "" $kept $boxes]
       }
     }
-    lappend kept $i
-  }
-  if {![llength $anchors]} {
-    # A net that only lost pins, such as the tie net of a spare whose input
-    # A2 takes, may need no routing: A1's shapes less the branches to the
-    # lost pins reach every pin in one piece. It takes those shapes and is
-    # not routed again.
-    set reached 0
+
+    # Every V4 via leads to kept lower shapes, and the net gains pins. Route
+    # again the lower group nearest the new pins, pinless groups first, so
+    # that its V4 vias become anchors and A1's shapes from V4 up stay.
+    set new_pins {}
     foreach pin $pins {
+      set hit 0
       foreach i $kept {
         if {[boxes_touch [lindex $boxes $i] [lindex $pin 1]]} {
-          incr reached
+          set hit 1
           break
         }
       }
-    }
-    set group [dict create [lindex $kept 0] 1]
-    set queue [lrange $kept 0 0]
-    while {[llength $queue]} {
-      set i [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach j $next($i) {
-        if {[dict exists $removed $j] || [dict exists $group $j]} continue
-        dict set group $j 1
-        lappend queue $j
+      if {!$hit} {
+        lappend new_pins $pin
       }
     }
-    if {![llength $kept] || $reached != [llength $pins] || [dict size $group] != [llength $kept]} {
-      error "eco: $name keeps every A1 shape that reaches a pin, and no anchor is left for its new pins"
+    set best ""
+    set seen {}
+    foreach start $kept {
+      if {$upper($start) || [dict exists $seen $start]} continue
+      set members [list $start]
+      dict set seen $start 1
+      set queue [list $start]
+      set pinned 0
+      set vias {}
+      while {[llength $queue]} {
+        set k [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        incr pinned $on_pin($k)
+        foreach j $next($k) {
+          if {[dict exists $removed $j]} continue
+          if {$upper($j)} {
+            set item [lindex $items $j]
+            if {[lindex $item 0] eq "via" && [[[lindex $item 4] getBottomLayer] getName] eq "M4"} {
+              dict set vias $j 1
+            }
+          } elseif {![dict exists $seen $j]} {
+            dict set seen $j 1
+            lappend members $j
+            lappend queue $j
+          }
+        }
+      }
+      if {![dict size $vias]} continue
+      set distance 0
+      if {[llength $new_pins]} {
+        set distance inf
+        foreach j [dict keys $vias] {
+          lassign [lrange [lindex $items $j] 2 3] x y
+          foreach pin $new_pins {
+            lassign [lindex $pin 1 0] layer x1 y1 x2 y2
+            set d [expr {abs($x - ($x1 + $x2) / 2) + abs($y - ($y1 + $y2) / 2)}]
+            set distance [expr {min($distance, $d)}]
+          }
+        }
+      }
+      set score [list $pinned $distance]
+      if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
+          ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
+        set best [list $score $members]
+      }
     }
-    if {[$net getWire] ne "NULL"} {
-      lappend ::eco_m1_before {*}[wire_m1_rects [$net getWire]]
-      odb::dbWire_destroy [$net getWire]
+    if {$best eq ""} {
+      error "eco: $name keeps every A1 shape that reaches a pin, and no lower group below a V4 via is left to route again for its new pins"
     }
-    encode_items $net [lmap i $kept {lindex $items $i}]
-    lappend ::a2_m1_restored {*}[wire_m1_rects [$net getWire]]
-    puts "eco: $name needs no new route: [llength $kept] of its [llength $items] A1 shapes reach its [llength $pins] pins in one piece, and [expr {$count - [llength $kept]}] that led to the pins it lost are left out"
-    return [list "" $kept $boxes]
+    lassign $best score members
+    foreach k $members {
+      dict set removed $k 1
+    }
+    incr freed
+    puts [format "eco: %s routes again %d of its A1 shapes below V4, with %d pins, %.2f um from its nearest new pin, to free V4 vias as anchors" \
+      $name [llength $members] [lindex $score 0] [expr {[lindex $score 1] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
   }
 
   # Every group of kept items must hold an anchor, so that routing joins

@@ -30,39 +30,42 @@ reason = "the A2 change is built from spare cells left by A1 and rewired through
 # The nets whose V1 vias A2 adds or removes, with each via's place. A new
 # via connects a pin of a rerouted net or a spare input, and a removed one
 # is left from a moved via or a tie whose loads moved. Written by
-# scripts/frozen_vias.py from the DEFs of A1 and A2 (r25).
+# scripts/frozen_vias.py from the DEFs of A1 and A2 (r28).
 except = [
-  "_00520_",  # VIA12 new at 106.893 536.265, removed at 106.893 536.409
-  "_01915_",  # VIA12 new at 139.293 531.171, removed at 139.293 531.207
-  "_01975_",  # VIA12 new at 140.805 529.551, removed at 140.805 529.623
-  "_07296_",  # VIA12 new at 18.981 541.845, removed at 18.981 541.809
-  "_08221_",  # VIA12 new at 23.679 537.219, removed at 23.679 537.111
-  "_08353_",  # VIA12 new at 22.437 533.061, removed at 22.437 533.133
-  "_08921_",  # VIA12 new at 21.735 547.677, removed at 21.735 547.713
-  "_09089_",  # VIA12 new at 18.981 535.797, removed at 18.981 535.833
-  "_09490_",  # VIA12 new at 20.385 537.651, removed at 20.385 537.759
-  "_12580_",  # VIA12 new at 20.655 534.951, removed at 20.655 535.059
-  "_13033_",  # VIA12 new at 147.177 539.109
-  "_13722_",  # VIA12 new at 105.057 536.877, removed at 105.057 536.841
-  "spare_band0_low0",  # VIA12 new at 21.681 536.337, removed at 21.681 536.301
-  "spare_band0_low1",  # VIA12 new at 19.305 538.497, new at 20.223 539.037, removed at 19.305 538.461, removed at 20.223 539.073
-  "spare_band3_low0",  # VIA12 removed at 147.177 539.037
-  "spare_band3_low1",  # VIA12 removed at 148.257 537.147
-  "u_pick.nonempty_count_clear0",  # VIA12 new at 23.031 533.025
-  "u_pick.nonempty_count_clear1",  # VIA12 new at 23.031 538.695
-  "u_pick.nonempty_count_clear2",  # VIA12 new at 20.493 538.965
-  "u_pick.stall_clear",  # VIA12 new at 23.193 537.651
-  "u_pick.stall_clear_n",  # VIA12 new at 22.707 539.235
-  "u_pick.stall_disable",  # VIA12 new at 20.223 535.995
-  "u_pick.stall_disable_n",  # VIA12 new at 106.029 535.995
-  "u_regs.control_address",  # VIA12 new at 147.339 536.805
-  "u_regs.control_read2",  # VIA12 new at 146.637 538.695
-  "u_regs.control_write",  # VIA12 new at 147.501 537.075
-  "u_regs.control_write_n",  # VIA12 new at 148.257 537.183, new at 149.715 538.425
-  "u_regs.read_data2_next",  # VIA12 new at 147.393 538.965
-  "u_regs.stall_disable_held",  # VIA12 new at 147.501 540.351
-  "u_regs.stall_disable_held_n",  # VIA12 new at 148.581 537.075
-  "u_regs.stall_disable_next",  # VIA12 new at 149.715 537.921
+  "_01800_",  # VIA12 new at 142.317 536.535, removed at 142.317 536.715
+  "_01896_",  # VIA12 new at 143.181 534.951, removed at 143.181 535.059
+  "_02711_",  # VIA12 new at 145.827 539.001
+  "_07969_",  # VIA12 new at 26.379 537.453, removed at 26.379 537.417
+  "_08059_",  # VIA12 new at 21.843 535.329, removed at 21.843 535.221
+  "_08207_",  # VIA12 new at 25.353 533.871, removed at 25.353 533.979
+  "_08265_",  # VIA12 new at 23.193 538.767, removed at 23.193 538.803
+  "_11911_",  # VIA12 new at 103.329 540.225, removed at 103.329 540.189
+  "_12721_",  # VIA12 new at 145.935 539.037
+  "_12832_",  # VIA12 new at 148.149 531.171, new at 148.797 531.243, removed at 148.149 531.279, removed at 148.797 531.279
+  "_12879_",  # VIA12 new at 161.325 533.097, removed at 161.325 533.133
+  "_13704_",  # VIA12 new at 102.735 537.993, removed at 102.357 538.029
+  "net9241",  # VIA12 new at 102.141 537.921, removed at 102.141 537.993
+  "scan_chain33_36",  # VIA12 new at 22.329 538.029, removed at 22.329 537.921
+  "spare_band0_low1",  # VIA12 new at 21.573 537.381, removed at 21.573 537.453
+  "spare_band2_low1",  # VIA12 new at 104.517 538.803, removed at 104.517 538.767
+  "spare_band3_low0",  # VIA12 removed at 145.827 539.073, removed at 145.935 539.073
+  "spare_pick_low1",  # VIA12 removed at 23.463 532.593
+  "u_pick.nonempty_count_clear0",  # VIA12 new at 23.247 531.945
+  "u_pick.nonempty_count_clear1",  # VIA12 new at 23.787 532.521
+  "u_pick.nonempty_count_clear2",  # VIA12 new at 22.815 538.461
+  "u_pick.stall_clear",  # VIA12 new at 23.949 529.515
+  "u_pick.stall_clear_n",  # VIA12 new at 25.245 532.215
+  "u_pick.stall_disable",  # VIA12 new at 24.651 532.755
+  "u_pick.stall_disable_n",  # VIA12 new at 23.463 532.521, new at 102.735 538.965
+  "u_regs.control_address",  # VIA12 new at 147.339 539.505
+  "u_regs.control_read2",  # VIA12 new at 147.393 539.775
+  "u_regs.control_write",  # VIA12 new at 146.529 536.535
+  "u_regs.control_write_n",  # VIA12 new at 146.853 536.841
+  "u_regs.g_revision\\[1\\].u_tie.tie",  # VIA12 removed at 147.717 534.915
+  "u_regs.read_data2_next",  # VIA12 new at 146.151 538.965
+  "u_regs.stall_disable_held",  # VIA12 new at 145.287 537.885
+  "u_regs.stall_disable_held_n",  # VIA12 new at 147.069 537.147
+  "u_regs.stall_disable_next",  # VIA12 new at 147.177 536.841
 ]
 
 [[goal]]
@@ -82,10 +85,10 @@ figure = "cells_resized"
 max = 0
 
 # The nets that the change stages route again or cut to their driver, as
-# a2_final reports them, no clock net among them: 267 in r25
+# a2_final reports them, no clock net among them: 214 in r28
 [[goal]]
 figure = "nets_rerouted"
-max = 267
+max = 214
 
 [[mode]]
 name = "func"
