@@ -30,13 +30,20 @@ done
 [ -n "${corners// /}" ] || { echo "flat_timing: FAIL, no corner given"; exit 1; }
 mkdir -p "$FLAT_OUT"
 
-# Run the corners side by side, one thread each
+# Run the corners side by side, one thread each, timing the slice alone
+# first in each
 declare -A jobs
 for corner in $corners; do
   log=$FLAT_OUT/$corner.log
   echo "flat_timing: starting $corner, log in $log"
-  FLAT_CORNER=$corner timeout $limit sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
-    > "$log" 2>&1 &
+  (
+    rm -f "$FLAT_OUT/$corner/slice_alone.txt"
+    FLAT_CORNER=$corner FLAT_SLICE_ALONE=1 timeout $limit sta -no_init -no_splash -threads 1 -exit \
+      scripts/flat_timing.tcl > "$FLAT_OUT/$corner.alone.log" 2>&1
+    grep -E '^flat_timing: (PASS|FAIL|INFO) ' "$FLAT_OUT/$corner.alone.log"
+    FLAT_CORNER=$corner timeout $limit sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+      > "$log" 2>&1
+  ) &
   jobs[$corner]=$!
 done
 

@@ -80,6 +80,79 @@ foreach macro {fakeram7_64x256 fakeram7_64x21} {
   read_liberty [asap7_macro_lib $macro]
 }
 
+# Latency of the rising edge at a pin, midway between early and late so
+# that the OCV derates do not widen it. The clock edge is placed at the clk
+# port, whose driving cell sets only its slew, so this counts from the pin.
+proc arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$early eq "NULL" || $late eq "NULL"} {
+    return ""
+  }
+  return [expr {[sta::time_sta_ui [expr {([$early arrival] + [$late arrival]) / 2}]]}]
+}
+
+# Registers clocked on the rising edge and SRAM clock pins
+proc clock_sinks {} {
+  set sinks [all_registers -clock_pins -rise_clock clk]
+  set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+  foreach pin [get_pins -of_objects $memories] {
+    if {[get_property $pin is_clock]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Time the slice alone as its views were written, and stop. Its first
+# clocked cell stands in for the slice pin in context, since OpenSTA keeps
+# no arrival at a hierarchical pin, so the slice's latency is compared from
+# that cell at both levels.
+set alone_file $out_dir/slice_alone.txt
+if {[setting FLAT_SLICE_ALONE 0]} {
+  progress "reading $slice_netlist alone"
+  read_verilog $slice_netlist
+  link_design rob_slice
+  read_spef $slice_spef
+  set ::clock_tree_built 1
+  read_sdc flow/bluegill_rob/slice_views.sdc
+  set_propagated_clock [all_clocks]
+  source /opt/signoff/sdc.tcl
+  set_input_transition [dict get {SS 15 TT 12 FF 10} $corner] [get_ports clk]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  sta::find_timing
+  set first ""
+  set connected [[sta::find_pin clk] connected_pin_iterator]
+  while {[$connected has_next]} {
+    set load [$connected next]
+    if {![$load is_load]} continue
+    set time [arrival $load]
+    if {$time ne "" && ($first eq "" || $time < $first)} {
+      set first $time
+    }
+  }
+  $connected finish
+  set times [lmap pin [clock_sinks] {
+    set time [arrival $pin]
+    expr {$time eq "" ? [continue] : $time}
+  }]
+  if {$first eq "" || ![llength $times]} {
+    verdict slice_alone 0 "no clocked cell on the slice's clk net"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set stream [open $alone_file w]
+  puts $stream [format "%.3f %.3f %.3f" $first $mean [mean_clock_arrival clk]]
+  close $stream
+  note slice_alone [format "first clocked cell %.1f ps, mean sink %.1f ps, mean register latency %.1f ps" $first $mean [mean_clock_arrival clk]]
+  progress "done, $failures failed"
+  exit [expr {$failures ? 1 : 0}]
+}
+
 # Link both levels
 progress "reading $slice_netlist and $top_netlist"
 read_verilog $slice_netlist
@@ -194,32 +267,13 @@ if {$corner in {SS FF}} {
   judge_slack hold min $out_dir/hold.rpt
 }
 
-# Latency of the rising edge at a pin, midway between early and late so
-# that the OCV derates do not widen it. The clock edge is placed at the clk
-# port, whose driving cell sets only its slew, so this counts from the pin.
-proc arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$early eq "NULL" || $late eq "NULL"} {
-    return ""
-  }
-  return [expr {[sta::time_sta_ui [expr {([$early arrival] + [$late arrival]) / 2}]]}]
-}
-
 # Collect the clock sinks of both levels
 progress "measuring the clk tree"
 sta::find_timing
 set falling [all_registers -clock_pins -fall_clock clk]
 verdict falling_edge_sinks [expr {![llength $falling]}] [llength $falling]
-set sinks [all_registers -clock_pins -rise_clock clk]
-set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
-foreach pin [get_pins -of_objects $memories] {
-  if {[get_property $pin is_clock]} {
-    lappend sinks $pin
-  }
-}
-note sinks "[llength $sinks] ([llength $memories] SRAM macros)"
+set sinks [clock_sinks]
+note sinks "[llength $sinks] ([llength [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]] SRAM macros)"
 
 set latency_file $out_dir/latency.txt
 set stream [open $latency_file w]
@@ -266,12 +320,27 @@ set top_mean [mean_clock_arrival clk]
 verdict top_mean_clock [expr {$top_mean > 0}] [format "%.1f ps" $top_mean]
 set offsets_measured [expr {$corner in {SS FF} && $top_mean > 0}]
 
-# Take the first cell inside a slice on its clk net as the slice pin, since
-# OpenSTA keeps no arrival at a hierarchical pin. Every slice has the same
-# netlist and parasitics there, so the spread between slices is unchanged.
+# Place each slice pin at its first clocked cell less that cell's arrival
+# in the slice alone, since OpenSTA keeps no arrival at a hierarchical pin.
 # The pin spread and the tree spread add up to the skew over every sink and
 # share its limit, so both are figures and not limits of their own.
 set view_latency_limit 5
+
+# Read the timing of the slice alone, which must agree with its view
+set alone_values {}
+if {[file readable $alone_file]} {
+  set stream [open $alone_file]
+  set alone_values [regexp -all -inline {\S+} [read $stream]]
+  close $stream
+}
+set numbers [lmap value $alone_values {expr {[string is double -strict $value] ? $value : [continue]}}]
+if {[llength $alone_values] == 3 && [llength $numbers] == 3} {
+  lassign $alone_values alone_first alone_mean alone_latency
+  verdict slice_alone_matches_view [expr {abs($alone_latency - $view_latency) <= 0.5}] \
+    [format "mean register latency %.1f ps alone against %.1f ps in the view (limit 0.5)" $alone_latency $view_latency]
+} else {
+  verdict slice_alone 0 "no timing of the slice alone in $alone_file"
+}
 set pin_times {}
 set tree_spreads {}
 foreach slice $slices {
@@ -292,20 +361,24 @@ foreach slice $slices {
   }
   lappend pin_times $first
   note ${slice}_clk_pin [format "%.1f ps" $first]
-  if {$offsets_measured} {
+  if {$offsets_measured && [info exists alone_first]} {
+    set pin [expr {$first - $alone_first}]
     figure ${slice}_pin_offset [format "%+.1f ps (pin %.1f ps, view latency %.1f ps, top mean %.1f ps)" \
-      [expr {$first + $view_latency - $top_mean}] $first $view_latency $top_mean]
+      [expr {$pin + $view_latency - $top_mean}] $pin $view_latency $top_mean]
   }
 
   if {![info exists slice_times($slice)]} {
     verdict ${slice}_tree_spread 0 "no sinks"
     continue
   }
-  # Compare the slice's mean register latency in context with its view's
-  set in_context [expr {[tcl::mathop::+ {*}$slice_times($slice)] / [llength $slice_times($slice)] - $first}]
-  set difference [expr {$in_context - $view_latency}]
-  verdict ${slice}_view_latency [expr {abs($difference) <= $view_latency_limit}] \
-    [format "%.1f ps in context against %.1f ps in the view, %+.1f ps (limit %d)" $in_context $view_latency $difference $view_latency_limit]
+  # Compare the slice's mean latency in context with its latency alone
+  if {[info exists alone_first]} {
+    set in_context [expr {[tcl::mathop::+ {*}$slice_times($slice)] / [llength $slice_times($slice)] - $first}]
+    set alone [expr {$alone_mean - $alone_first}]
+    set difference [expr {$in_context - $alone}]
+    verdict ${slice}_view_latency [expr {abs($difference) <= $view_latency_limit}] \
+      [format "%.1f ps in context against %.1f ps alone from the first clocked cell, %+.1f ps (limit %d)" $in_context $alone $difference $view_latency_limit]
+  }
 
   set tree [expr {[tcl::mathfunc::max {*}$slice_times($slice)] - [tcl::mathfunc::min {*}$slice_times($slice)]}]
   lappend tree_spreads $tree
