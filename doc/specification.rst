@@ -1260,6 +1260,20 @@ along its track past that end. Each stage writes the nets that it routes to
 a list, and A1's configuration caps the sign-off command's ``nets_rerouted``
 at their number.
 
+The change stages' routers judge held shapes as blockages, and the pin
+vias are placed after routing, so a conflict with a held net can remain at
+a stage's end. A repair stage after both changes checks the routing rules
+over the routed nets' extent on the written database, with every net's
+wires, in an OpenROAD session of its own. Each marker between two nets, or
+of one routed net's minimum area or width, is mended by routing again the
+routed nets within 1 um of it and the other signal nets that the marker
+names, on guides widened by 1 um, with the remaining nets' shapes at the
+spot held as blockages. A second pass takes the markers left, with the
+routed nets within 2.5 um. The stage fails when a marker of either kind
+remains. A marker of one net's spacing or line end alone is left out,
+since the same check finds such markers on the A0 database, which the
+sign-off command passes.
+
 The command's frozen check counts each new V1 via as an M1 object, since its
 M1 enclosure is an M1 shape. A1's ``[frozen]`` table names the nets of
 those vias as exceptions, each with its place, and the base-layer XOR is the

@@ -114,8 +114,14 @@ $(A1_BUILD)/a1_ras.odb: $(A1_BUILD)/a1_stall.odb $(A1_BUILD)/a1_stall.spef eco/a
 	$(call a1_stage,eco/a1_ras.tcl,a1_ras,$(A1_BUILD))
 	@python3 flow/lib/stamp.py record $@ $^
 
+# Repair of the markers that the change stages' routers left, judged on
+# every net's wires
+$(A1_BUILD)/a1_repair.odb: $(A1_BUILD)/a1_ras.odb eco/a1_repair.tcl eco/a1_check.tcl eco/a2_lib.tcl eco/a2_repair_lib.tcl $(A1_FLOW)
+	$(call a1_stage,eco/a1_repair.tcl,a1_repair,$(A1_BUILD))
+	@python3 flow/lib/stamp.py record $@ $^
+
 # Final database, netlist, DEF and extracted wires
-$(A1_BUILD)/8_final.odb: $(A1_BUILD)/a1_ras.odb eco/a1_final.tcl $(A1_FLOW) flow/lib/clock.tcl
+$(A1_BUILD)/8_final.odb: $(A1_BUILD)/a1_repair.odb eco/a1_final.tcl $(A1_FLOW) flow/lib/clock.tcl
 	$(call a1_stage,eco/a1_final.tcl,8_final,$(A1_BUILD))
 	@python3 flow/lib/stamp.py record $@ $^
 
@@ -188,4 +194,5 @@ a1-pictures: restamp .WAIT $(A1_SOURCE)/8_final.odb $(A1_BUILD)/8_final.def $(SL
 	@mkdir -p runs/pictures
 	$${PYTHON_EXE:-python3} scripts/eco_picture.py $(A1_SOURCE)/8_final.def $(A1_BUILD)/8_final.def \
 	  runs/pictures/a1_band_before.png runs/pictures/a1_band_after.png --lef $(SLICE_LEF) \
-	  --routed $(A1_BUILD)/a1_stall.routed_nets --routed $(A1_BUILD)/a1_ras.routed_nets
+	  --routed $(A1_BUILD)/a1_stall.routed_nets --routed $(A1_BUILD)/a1_ras.routed_nets \
+	  --routed $(A1_BUILD)/a1_repair.routed_nets

@@ -4,11 +4,11 @@ source flow/bluegill_rob/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/lib/hier.tcl
-read_db $build_dir/a1_ras.odb
+read_db $build_dir/a1_repair.odb
 
 # Count the nets that the change stages routed again
 set routed {}
-foreach stage {a1_stall a1_ras} {
+foreach stage {a1_stall a1_ras a1_repair} {
   set stream [open $build_dir/$stage.routed_nets]
   lappend routed {*}[split [string trim [read $stream]] "\n"]
   close $stream

@@ -396,6 +396,24 @@ estimate.
      - 0; 0 router violations (21 iterations)
      - 0 (sign-off deck); top SIGNOFF PASS
      - flat skew 50.4 ps at SS and 35.3 ps at FF; slice pins 9.6 ps apart at SS; band 4.5 ps after the slices at SS, 12.1 ps before them at FF
+   * - r29
+     - both levels, A1
+     - ``make signoff`` from an empty build: A0's layouts (the same as r28's), the sign-off of both levels, A0's own checks with the new flat comparison, and A1's stages; stopped in A2's first stage, since A1's stages leave three shorts
+     - slice +11.6, top +14.0 (sign-off); flat +11.6
+     - 0
+     - slice +5.7 ps, top +4.5 ps (FF, sign-off); flat +15.9 ps (SS), +5.1 ps (FF)
+     - 0
+     - 0 (both levels' deck); SIGNOFF PASS at both levels; A1: 3 shorts (``lvs`` on r28's A1, the same layout)
+     - every own check of A0 passes; flat skew 50.4 ps at SS
+   * - r30
+     - bluegill_rob A1
+     - the A1 repair stage on a copy of r28's build, two trials
+     - +10.8 (before the stage)
+     - not timed
+     - +4.2 ps (FF, before the stage)
+     - 0 router violations in trial 2's first pass
+     - trial 1: 3 shorts left; trial 2: 1 corner marker after the first pass
+     - 127 and 131 nets routed again in the first pass
 
 Records
 -------
@@ -428,3 +446,4 @@ Records
    r26_four_entries
    r27_top_clock
    r28_band_match
+   r29_signoff_run
