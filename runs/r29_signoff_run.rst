@@ -163,4 +163,19 @@ r30 ran the stage on a copy of r28's build, eight threads:
      - 1: corner spacing ``_07944_`` and ``_07946_`` on M2, taken by the
        second pass (80 nets within 2.5 um)
 
-RESULT_PASS2
+The second pass of trial 2 stopped before routing on the router's own
+check of one of its 80 nets, a net of A1's stall stage that the first pass
+had not touched:
+
+.. code-block:: text
+
+   [WARNING DRT-0216] Pin PIN/eco_pin379 not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net _01523_
+   Error: a1_repair.tcl, 171 DRT-0218
+
+So the stage fails on r28's A1, and ``make a1-layout`` stops there. The
+first pass's database (three shorts and every other marker cleared, one
+corner marker left) was not taken further: A1's final stage, the sign-off
+command and the except list were not run on it. The cause of DRT-0218 on
+that net, whose guides the stage kept from A1's stall stage, was not
+traced.

@@ -25,8 +25,8 @@ release 1.2 had six). Revision A0 at that size is signed off at both levels
 from one `make signoff` on an empty build, with every own check of A0
 passing (r29, `runs/r29_signoff_run.rst`). Revisions A1 and A2 are not
 signed off at four entries: A1's change stages leave three shorts on the new
-A0 database, and a repair stage for them is in the flow but has not yet
-passed. Release 1.2 (six entries, below) is still the last release signed
+A0 database, and the repair stage for them, in the flow after the two
+changes, stops in its second pass. Release 1.2 (six entries, below) is still the last release signed
 off at every level, and no release at four entries is declared.
 
 r29 is `make signoff RECORD=1` from an empty `build/` in a fresh clone with
@@ -73,9 +73,11 @@ and those of `bluegill_rob_a1` and `bluegill_rob_a2` are still release
   routing and deck verdicts. `eco/a1_repair.tcl` checks the routing rules
   on the merged database and routes the nets at each marker again. Its first
   trial, which routed only the changed nets near the markers, cleared the
-  smaller markers and left the three shorts; it now also routes the held
-  signal net that a marker names, which had not finished when this commit
-  was made.
+  smaller markers and left the three shorts. The second trial also routed
+  the held signal net that a marker names, and its first pass cleared the
+  three shorts and left one corner marker; its second pass then stopped on
+  the router's `DRT-0218` (guides not connected) on a net of the stall
+  stage, so the stage fails and A1's layout stops there (run record r29).
 - A2's repair stage stopped at r28 on a net whose every V4 via led to kept
   lower shapes. It now routes again the lower group nearest the new pins,
   and passed on r28's A1 with 0 failed checks (setup +9.1 ps, hold
